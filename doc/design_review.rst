@@ -1,0 +1,233 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second reading of the plan added cases
+S1 to S5. Each row gives the failing case, its severity, the fix that the
+specification (``doc/plan.rst`` and ``doc/interface.rst``) now carries, and
+the test or run that covers it. Bench runs are named by their ``+test=``
+argument.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A dirty line evicted from channel 27 needs address bits [12:7] = 27
+       for its writeback, but the block stores only tag and index and the
+       partitions are identical, so the writeback lands on another channel's
+       line.
+     - Serious
+     - A 6-bit ``CHSEL`` register in each partition's ring node, written
+       before traffic, rebuilds bits [12:7] of every miss and writeback.
+     - ``miss``: dirty evictions under two CHSEL values, addresses checked
+       at the memory link.
+   * - R2
+     - Write A is staged behind ten lines when its B is sent. A read of A in
+       the next cycle finds no lock and no victim entry, reads the old block
+       and returns old A.
+     - Serious
+     - Every staged line's address is in a 64-entry table that every read
+       searches; a match is served from staging.
+     - ``ordering``: a read in the cycle after B with staging nearly full.
+   * - R3
+     - Sixteen tracker entries give at most 16/(L+6) blocks a cycle, 242 per
+       1,000 cycles at a round trip of 60.
+     - Serious
+     - 32 block reads in flight, miss tags spent only on misses, and a
+       round-trip bound of 58 cycles in the specification.
+     - ``workload``: ``hit_blocks_per_kcycle`` with the HBM model at 10 to
+       48 cycles.
+   * - R4
+     - Block {A dirty, B}. An incompressible B' evicts A to the victim
+       buffer, and a newer A'' is placed in the block. A read of A still
+       matches the victim entry and returns old A.
+     - Serious
+     - Placing a line stops its victim entry from matching reads; its
+       writeback goes on.
+     - ``miss``: the two-line ping-pong with one incompressible line.
+   * - R5
+     - A read of A misses, a write A' is accepted and placed while the fill
+       is in flight, and the late fill overwrites A'.
+     - Serious
+     - Outstanding misses keep their line address; a write to the line marks
+       the miss stale, and a stale fill goes to R only.
+     - ``miss``: a write between a miss and its fill, then a read.
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6
+     - A core reset alone leaves the HBM and far-memory partners holding
+       answers. The next HBM block is taken for the wrong request, and a
+       reused miss tag takes an old fill.
+     - Serious
+     - The partners on the AXI, HBM and far-memory ports are reset by
+       ``core_rst_n`` with the block and drop outstanding transactions. The
+       integration notes state it as a requirement on the chip.
+     - ``core_reset``: reset in mid-traffic, then an access in the first
+       cycle after it.
+   * - R7
+     - A 46 um gap leaves 3 um beside the keep-out on each side, about 145
+       vertical tracks for 309 chain wires, and the top cannot route east
+       over a partition.
+     - Serious
+     - A 60 um gap, leaving 10 um a side where 7 are needed.
+     - Global route of the top with no overflow at the gap; the floorplan
+       check of the gap width.
+   * - R8
+     - With toggle crossings, a ring reset alone flips the toggle and the
+       core executes a write of zeros; a core reset alone replays the last
+       write; writes during a core reset are lost.
+     - Serious
+     - A four-phase request and acknowledge handshake of the whole setting
+       set, writes pending until acknowledged, a full copy requested after a
+       core reset with AXI closed until it arrives, and a ring reset that
+       leaves the core's copy alone.
+     - ``handshake``: each reset alone in each cycle of a transfer, from a
+       random start state; ``ring_reset``.
+   * - R9
+     - A victim entry freed when the station accepts the writeback, while far
+       memory reorders: a following read of the line returns old data.
+     - Serious
+     - Far memory acknowledges writes on ``fm_rsp_``, and the entry is freed
+       only on the acknowledgement.
+     - ``miss``: a far-memory model that reorders, and a read right after
+       the writeback.
+   * - R10
+     - The ring cannot refuse a byte, so a node still in reset drops the
+       header of the first packet, and its next byte is taken as a header.
+     - Serious
+     - A valid/ready ring with a start-of-packet flag, ready low in reset,
+       and bytes dropped after reset until a start of packet.
+     - ``ring``: an access in the first ring cycle after the ring reset.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - The 309-wire chain does not fit the south channel's tracks with cells
+       in it.
+     - Serious
+     - North and south channels placement-blocked but for port buffers and
+       the stations (S5), about 770 horizontal tracks; a wider gap (R7).
+     - The top's global-route overflow; the channel-width check.
+   * - R12
+     - Staging (93.6 um) and victim (134.4 um) stacks in one column need
+       228 um against 205.
+     - Serious
+     - Staging at the north-west with pins east, victims at the south-east
+       with pins west, both flush with the edge.
+     - The floorplan check of macro placement and orientation.
+   * - R13
+     - A buffer at every port (about 11,600 at the top, 1,900 a partition)
+       doubles the top's cell count.
+     - Serious
+     - The plan counts them, and the partition is planned from its first
+       synthesis.
+     - Cell counts at synthesis and placement in ``runs/``.
+   * - R14
+     - 50 ps of hold on 1,104 macro inputs a partition at five buffers an
+       input is 9.3% of cell area before scan.
+     - Serious
+     - SRAM clock pins hung on the register tree, clocked 30 to 40 ps ahead
+       of their feeding flops.
+     - The hold-buffer area script at both levels.
+   * - R15
+     - 480 hit blocks and 240 written lines per 1,000 cycles need 1,200
+       beats on a link of 1,000.
+     - Minor
+     - Separate read-hit and write phases, each with its own figure.
+     - ``workload``.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - HBM contents are undefined at power-up. The first read-modify-write
+       of an unused block finds random valid, dirty and tag bits, and
+       writes garbage back over a good line in far memory; a first read can
+       hit garbage. A bench whose HBM starts at zero passes.
+     - Serious
+     - A sweep, started over the ring, writes empty blocks to indices 0 to
+       ``SWEEP_LAST``; AXI stays closed until it is done, and STATUS shows
+       it.
+     - ``sweep``: an HBM model with random contents.
+   * - S2
+     - A read of A is accepted and its block requested. A write to A is
+       accepted while the block is in flight, when no miss exists yet to
+       mark stale. The block misses, the write is placed, and the old fill
+       is placed over it.
+     - Serious
+     - Every accepted write is compared with every block read in flight as
+       well as the outstanding misses, and the stale mark is carried into
+       the miss.
+     - ``miss``: a write while the block read of its line is in flight.
+   * - S3
+     - Writeback W1 of A is sent but not acknowledged. A newer A is placed
+       and then evicted, and W2 is sent. Far memory performs W2 and then
+       W1, and the next read returns the older A.
+     - Serious
+     - A writeback is not sent while an earlier writeback of the same line
+       is unacknowledged.
+     - ``miss``: a far-memory model that performs the two writebacks in
+       reverse order.
+   * - S4
+     - Staging is full of writes to one block index. A read miss needs a
+       staging entry, and 31 same-ID hits queue behind it, filling the R
+       queue and stopping ``hbm_rx``, so the staged write's block never
+       returns and no entry is freed.
+     - Serious
+     - Each read reserves a staging entry before its block read is issued
+       and frees it on a hit; writes use only unreserved entries.
+     - ``ordering``: the case as stated, which must complete.
+   * - S5
+     - With stations in the vertical channels, the incoming chain, the
+       outgoing chain and the partition's link (924 wires) cross a channel's
+       12 um mouth, which has about 540 tracks; 615 wires climb beside the
+       keep-out where 10 um allows about 450.
+     - Serious
+     - Each eastbound station is placed in the south channel under its
+       partition's ``mem_req_`` pins, and each westbound station in the
+       north channel over its ``mem_rsp_`` pins, with the placement block
+       lifted there. Partition 5's packets join the chain west of the
+       keep-out, so only the 309 chain wires climb.
+     - The top's global-route overflow; the floorplan check of station
+       regions.

@@ -1,0 +1,526 @@
+Modbury-DCC interface
+=====================
+
+Modbury-DCC sits between the NoC and four HBM3 stacks of the accelerator and
+uses eight HBM3 channels as a compressed cache in front of far memory. This
+document gives what you see at the ports and registers of the channel
+partition ``dcc_channel`` and of the top level ``dcc_top``, exactly enough to
+build a testbench or a reference model from. Timing, floorplan and clocking
+are in the plan (``doc/plan.rst``).
+
+Every time below is counted in rising edges of ``core_clk`` unless a ring
+clock is named. A transfer on a valid/ready interface takes place at a rising
+edge where both valid and ready are 1. Once valid is 1 it stays 1, with its
+payload unchanged, until the transfer.
+
+Addresses and the block format
+------------------------------
+
+Addresses are byte addresses of 48 bits. The cache works on 64-byte lines.
+
+============  ===========================================================
+Bits          Use
+============  ===========================================================
+[5:0]         Byte in the line. Must be 0 in every accepted request.
+[6]           Line of the 128-byte pair: 0 is the even line, 1 the odd.
+[12:7]        Channel select, decoded by the NoC. The partition ignores
+              these bits on AXI and sends its ``CHSEL`` register in their
+              place on the memory link.
+[36:13]       Block index, 24 bits. One HBM3 channel holds 2^24 blocks.
+[47:37]       Tag, 11 bits.
+============  ===========================================================
+
+A block is 72 bytes (576 bits), stored at one block index and carried as two
+288-bit beats. Beat 0 holds bytes 0 to 35 and beat 1 bytes 36 to 71. Byte n of
+a beat sits in bits [8n+7:8n], and every multi-byte field is little-endian.
+
+==============  ==================================================
+Bytes           Content
+==============  ==================================================
+0 and 1         Slot 0 metadata (the even line)
+2 and 3         Slot 1 metadata (the odd line)
+4 to 7          Reserved, written as 0 and ignored on reading
+8 to 39         Slot 0 payload, 32 bytes
+40 to 71        Slot 1 payload, 32 bytes
+==============  ==================================================
+
+Each 16-bit slot metadata field is laid out as follows.
+
+=======  ========  =====================================================
+Bits     Field     Meaning
+=======  ========  =====================================================
+[0]      valid     The slot holds a line.
+[1]      dirty     The line is newer than far memory's copy.
+[12:2]   tag       Address bits [47:37] of the line.
+[15:13]  enc       Encoding, from the table below.
+=======  ========  =====================================================
+
+A block holds at most two lines, and both have the same tag. A line in
+encoding ``RAW`` uses the whole payload (bytes 8 to 71), whichever slot its
+metadata is in, and the other slot is then invalid. A block whose metadata
+is all zero is empty. The sweep (see `Initialization`_) writes all-zero
+blocks.
+
+Encodings
+~~~~~~~~~
+
+A line is treated as eight 64-bit words w0 to w7 (w0 holds line bytes 0 to 7)
+or as sixteen 32-bit words v0 to v15. The base is always the first word, so
+its own delta is 0 and is still stored. A delta is the word minus the base,
+modulo 2^64 or 2^32, and it fits when it equals the sign extension of its low
+byte (or low two bytes).
+
+=====  ========  ==================================  ==========================
+enc    Name      Condition                           Slot payload, from byte 0
+=====  ========  ==================================  ==========================
+0      ZERO      All 64 bytes are 0                  Nothing; bytes are 0
+1      REPEAT    w0 to w7 are equal                  w0 in bytes 0 to 7
+2      B8D1      Every delta of w fits in 1 byte     w0 in bytes 0 to 7, then
+                                                     eight 1-byte deltas in
+                                                     bytes 8 to 15
+3      B8D2      Every delta of w fits in 2 bytes    w0 in bytes 0 to 7, then
+                                                     eight 2-byte deltas in
+                                                     bytes 8 to 23
+4      B4D1      Every delta of v fits in 1 byte     v0 in bytes 0 to 3, then
+                                                     sixteen 1-byte deltas in
+                                                     bytes 4 to 19
+5      RAW       Always                              The whole line, in block
+                                                     bytes 8 to 71
+6, 7   Reserved  Never written                       A slot with enc 6 or 7 is
+                                                     read as invalid
+=====  ========  ==================================  ==========================
+
+Unused payload bytes of a compressed slot are written as 0. When several
+encodings apply, the compressor takes the first of ZERO, REPEAT, B8D1, B4D1,
+B8D2 and RAW that applies, so every line has exactly one encoded form, and a
+testbench can compare whole blocks.
+
+Channel partition ports
+-----------------------
+
+``dcc_channel`` has the parameter ``COMPRESS_BYTES`` (16, 32 or 64 bytes
+examined per cycle), which changes how many cycles the compressor takes and
+nothing else that you see at the ports.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =====  ======  ===============================================
+Port            Dir    Width   Use
+==============  =====  ======  ===============================================
+core_clk        in     1       Core clock, 943 ps
+ring_clk        in     1       Configuration ring clock, 5.0 ns, asynchronous
+                               to ``core_clk``
+core_rst_n      in     1       Core reset, active low, asynchronous assertion
+ring_rst_n      in     1       Ring reset, active low, asynchronous assertion
+scan_en         in     1       Scan shift enable
+test_mode       in     1       Test mode: clock gates open, reset
+                               synchronizers bypassed
+scan_in         in     9       Chains 0 to 7 on ``core_clk``, chain 8 on
+                               ``ring_clk``
+scan_out        out    9       Chain outputs
+==============  =====  ======  ===============================================
+
+AXI4 subordinate (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port is an AXI4 subordinate with 48-bit addresses, 256-bit data and 6-bit
+IDs. The signals not listed (lock, cache, protection, QoS, region, user) are
+absent, and a manager may tie them off.
+
+=============  =====  =====  =============  =====  =====
+Port           Dir    Width  Port           Dir    Width
+=============  =====  =====  =============  =====  =====
+axi_awvalid    in     1      axi_arvalid    in     1
+axi_awready    out    1      axi_arready    out    1
+axi_awid       in     6      axi_arid       in     6
+axi_awaddr     in     48     axi_araddr     in     48
+axi_awlen      in     8      axi_arlen      in     8
+axi_awsize     in     3      axi_arsize     in     3
+axi_awburst    in     2      axi_arburst    in     2
+axi_wvalid     in     1      axi_rvalid     out    1
+axi_wready     out    1      axi_rready     in     1
+axi_wdata      in     256    axi_rid        out    6
+axi_wstrb      in     32     axi_rdata      out    256
+axi_wlast      in     1      axi_rresp      out    2
+axi_bvalid     out    1      axi_rlast      out    1
+axi_bready     in     1
+axi_bid        out    6
+axi_bresp      out    2
+=============  =====  =====  =============  =====  =====
+
+HBM block link (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outgoing link carries block writes and block read commands to the
+channel's HBM3 controller. One beat can carry a write beat, a read command,
+or both.
+
+=====================  =====  =====  ==============================================
+Port                   Dir    Width  Use
+=====================  =====  =====  ==============================================
+hbm_tx_valid           out    1      Beat valid
+hbm_tx_ready           in     1      Controller ready
+hbm_tx_write           out    1      The beat carries write data
+hbm_tx_write_index     out    24     Block index of the write
+hbm_tx_data            out    288    Write data, beat 0 then beat 1
+hbm_tx_last            out    1      The beat is beat 1 of the write
+hbm_tx_read            out    1      The beat carries a read command
+hbm_tx_read_index      out    24     Block index to read
+hbm_rx_valid           in     1      Read data valid
+hbm_rx_ready           out    1      Partition ready
+hbm_rx_data            in     288    Read data, beat 0 then beat 1
+hbm_rx_last            in     1      The beat is beat 1 of a block
+=====================  =====  =====  ==============================================
+
+A block write is two consecutive write beats, beat 0 with ``hbm_tx_last`` 0
+and beat 1 with it 1, and the same index on both; no other write beat comes
+between them. The controller executes commands in link order: a read command
+returns the block as written by every write whose beat 1 was transferred in
+an earlier beat or in the same beat. Blocks come back on ``hbm_rx`` in the
+order of their read commands, as two beats.
+
+The partition keeps up to 32 block reads outstanding. It sustains one block
+every two cycles on ``hbm_rx`` as long as the controller returns beat 0 of
+each block within 58 cycles of its read command (the round-trip bound). The
+testbench's controller model returns beat 0 from 10 to 48 cycles after the
+command.
+
+Memory link to the top (misses, writebacks, fills)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests leave on the south edge and responses arrive on the north edge.
+
+=================  =====  =====  ======================================================
+Port               Dir    Width  Use
+=================  =====  =====  ======================================================
+mem_req_valid      out    1      Request beat valid
+mem_req_ready      in     1      Top ready
+mem_req_write      out    1      1 for a writeback, 0 for a miss
+mem_req_addr       out    42     Line address, bits [47:6]
+mem_req_tag        out    4      Miss tag, or writeback tag
+mem_req_data       out    256    Writeback data, beat 0 then beat 1
+mem_req_last       out    1      Last beat of the request
+mem_rsp_valid      in     1      Response beat valid; no ready, always accepted
+mem_rsp_write      in     1      1 for a write acknowledgement, 0 for fill data
+mem_rsp_tag        in     4      Tag of the request answered
+mem_rsp_data       in     256    Fill data, beat 0 then beat 1
+mem_rsp_last       in     1      Last beat of the response
+=================  =====  =====  ======================================================
+
+A miss is one beat with ``mem_req_last`` 1. A writeback is two consecutive
+beats with the same address and tag, beat 0 (line bytes 0 to 31) first. Miss
+tags and writeback tags are separate sets of 16: a partition has at most 16
+misses and 16 writebacks outstanding. Far memory answers each request once,
+in any order: a miss with two fill beats in consecutive cycles (beat 0 first,
+``mem_rsp_last`` on beat 1), and a writeback with one acknowledgement beat.
+
+Configuration ring (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ================================
+Port               Dir    Width  Use
+=================  =====  =====  ================================
+ring_in_valid      in     1      Byte valid
+ring_in_ready      out    1      Node ready; 0 while in reset
+ring_in_sop        in     1      First byte of a packet
+ring_in_data       in     8      Byte
+ring_out_valid     out    1      Byte valid
+ring_out_ready     in     1      Next node ready
+ring_out_sop       out    1      First byte of a packet
+ring_out_data      out    8      Byte
+=================  =====  =====  ================================
+
+Top level ports
+---------------
+
+``dcc_top`` has the partition's AXI and HBM ports once for each channel k
+from 0 to 7, with the prefix ``axi<k>_`` and ``hbm<k>_`` in place of
+``axi_`` and ``hbm_`` (``axi3_rdata``, ``hbm3_rx_data``). Channel k is served
+by the partition instance ``u_chk``. It also has the clock, reset and test
+ports of the partition, the ring ports (``ring_in_*`` enter and
+``ring_out_*`` leave, both on the west edge) and the far-memory port.
+
+=================  =====  =====  ======================================================
+Port               Dir    Width  Use
+=================  =====  =====  ======================================================
+fm_req_valid       out    1      Request valid
+fm_req_ready       in     1      Far memory ready
+fm_req_write       out    1      1 for a writeback, 0 for a read
+fm_req_addr        out    42     Line address, bits [47:6]
+fm_req_id          out    7      Channel in bits [6:4], the partition's tag in [3:0]
+fm_req_data        out    512    Writeback line, byte 0 in bits [7:0]
+fm_rsp_valid       in     1      Response valid
+fm_rsp_ready       out    1      Top ready
+fm_rsp_write       in     1      1 for a write acknowledgement, 0 for read data
+fm_rsp_id          in     7      ID of the request answered
+fm_rsp_data        in     512    Read data
+=================  =====  =====  ======================================================
+
+Every request is one beat. Far memory answers each request once, in any
+order, and may reorder requests to the same line. Reads and writebacks use
+separate ID spaces, told apart by ``fm_req_write`` and ``fm_rsp_write``.
+The far-memory port carries at most one line every two cycles in each
+direction (34 GB/s at 1.06 GHz).
+
+AXI behaviour
+-------------
+
+Accepted requests
+~~~~~~~~~~~~~~~~~
+
+A request is legal when it is one whole line: ``len`` 1, ``size`` 5,
+``burst`` INCR and address bits [5:0] zero, and for a write every bit of
+``axi_wstrb`` 1 on both beats. Beat 0 holds line bytes 0 to 31.
+
+An illegal read is answered with ``len``\ +1 R beats of zero data, response
+SLVERR. An illegal write has all its W beats accepted, is answered with B
+response SLVERR, and changes nothing. Legal requests are answered OKAY.
+
+Reads return the line's latest data: the last write whose B response was
+sent before the read was accepted, or a later one. A read accepted while a
+write to the same line has not yet received its B may return the old or the
+new data.
+
+Ordering
+~~~~~~~~
+
+Responses with the same ID come in the order of their requests. Responses
+with different IDs come in any order, and a read that misses lets later
+reads with other IDs pass it. The two beats of a read response are
+consecutive on R; responses are never interleaved. B responses come in the
+order of the writes' AW transfers. Write data (W) follow the order of AW, and
+the partition accepts W beats only for an AW that it has accepted.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With no contention, a read hit in HBM returns its first R beat at most 8
+cycles after beat 0 of its block is transferred on ``hbm_rx`` (the hit
+latency), counted from that edge to the edge at which the first R beat is
+transferred with ``axi_rready`` held at 1. Hits run at the link's full rate,
+one block every two cycles. Writes are placed at the compressor's rate: one
+line every ``64 / COMPRESS_BYTES`` cycles, and at least 240 lines every 1,000
+cycles with the controller model above.
+
+What happens to a request
+-------------------------
+
+Reads
+~~~~~
+
+Every accepted read takes its place in the read tracker, in order. The
+partition then looks for the line in three places, first match wins:
+
+1. The staging buffer, if it holds the line's latest accepted write or a fill
+   that has arrived. The line is returned from there.
+2. The victim buffer, if an evicted copy of the line is still there and no
+   newer copy has since been written into the block. The line is returned
+   from there.
+3. The block. If the block index is locked by a read-modify-write, the read
+   waits for the unlock. Otherwise a staging entry is reserved for the read
+   and its block is read from HBM. When the block arrives, the line's slot
+   (slot 0 for an even line, slot 1 for an odd one) is a hit if it is valid,
+   its encoding is 0 to 5 and its tag matches: the line is decoded and
+   returned. Otherwise it is a miss: the
+   line is requested from far memory with a miss tag, and the fill is
+   returned on R and written into the reserved staging entry.
+
+A hit whose ID has an older miss still waiting is parked in its reserved
+staging entry behind that miss. A hit that is returned at once frees its
+reservation.
+
+Writes
+~~~~~~
+
+A legal write takes a free staging entry that no read has reserved. When no
+such entry is free, ``axi_awready`` stays 0. Both W beats are written into
+the staging buffer, the entry becomes the line's latest copy (an older
+entry for the same line stops matching reads), and the B response is sent.
+From then on every read finds the new data.
+
+The entry then waits in the placement queue, in the order in which entries
+became ready, and is placed by read-modify-write: the block index is locked,
+the block is read, the line is compressed and merged, the new block is
+written, the block is unlocked, and the entry is freed. Only one
+read-modify-write per block index is in progress at a time; a later one to a
+locked index waits at the head of the queue.
+
+Merging a line into its block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new line keeps its partner when it compresses (any encoding but RAW), and
+the other slot holds a valid compressed line with the same tag. The new
+block then holds the new line in its slot and the partner unchanged.
+Otherwise the new line takes the block alone, compressed in its slot or RAW
+in the whole payload, and the other slot is invalid.
+
+Every line that the old block held, other than an older copy of the new line
+itself, and that does not remain in the new block, is evicted. A dirty
+evicted line is written into the victim buffer and written back to far
+memory; a clean one is dropped. A line placed from a write is dirty, one
+placed from a fill is clean.
+
+When a line is placed, any victim-buffer entry for the same line stops
+matching reads, while its writeback goes on.
+
+Misses and fills
+~~~~~~~~~~~~~~~~
+
+A miss sends the line address with its channel select replaced by ``CHSEL``
+on ``mem_req``. When the fill arrives, the line is returned on R (after any
+older miss of the same ID) and, unless the miss is stale, placed in its block
+by read-modify-write as a clean line.
+
+A miss is stale when a write to its line was accepted after its read was
+accepted: while the block read was in flight, or while the miss was
+outstanding. A stale fill is returned on R but never placed.
+
+Writebacks
+~~~~~~~~~~
+
+A victim entry is sent as a writeback (two ``mem_req`` beats) with the
+address rebuilt from its tag, block index, line number and ``CHSEL``. A
+writeback is not sent while an earlier writeback of the same line is waiting
+for its acknowledgement. The entry is freed when the acknowledgement arrives,
+and until then reads of its line are served from it, unless a newer copy has
+been placed. When the victim buffer is full, placement waits.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=========================================================  =========================================================
+Case                                                       Outcome
+=========================================================  =========================================================
+Read and write to one line, read accepted after the B      The read returns the write's data.
+Read and write to one line, read accepted before the B     Free: old or new data.
+Two writes to one line                                     B responses in AW order; the later write's data stays.
+Writes to the two lines of one pair                        Both are placed; the second waits for the first's
+                                                           unlock. Both stay in the block if both compress.
+Read of a line in staging                                  Served from staging, not from HBM.
+Read of a line in the victim buffer                        Served from the victim buffer until a newer copy is
+                                                           placed or the writeback is acknowledged.
+Read of a locked block                                     Waits for the unlock, then reads the new block.
+Read with a miss to the same line outstanding              Reads the block again and, if it misses, sends a
+                                                           second miss; both fills carry the same data.
+Write to a line with a block read or miss in flight        The miss is stale: its fill goes to R only.
+Eviction of a line whose earlier writeback is unanswered   The new writeback waits for the earlier
+                                                           acknowledgement.
+Fill for a line whose block holds another tag              The other lines are evicted (dirty ones written back).
+Miss tags, writeback tags, staging or victim entries       The port that needs them waits (``axi_arready``,
+all in use                                                 ``axi_awready``, ``hbm_rx_ready`` or placement); no
+                                                           request is refused.
+=========================================================  =========================================================
+
+Configuration ring
+------------------
+
+The ring is a valid/ready byte link on ``ring_clk``. It enters the top on the
+west edge, passes the top's node (hop 0) and partitions 0 to 7 (hops 1 to 8),
+and returns to the west edge. A packet is three bytes.
+
+======  ===================================================================
+Byte    Content
+======  ===================================================================
+0       Hop count, with ``sop`` 1
+1       Bit 7 write, bit 6 done, bits [5:0] register address
+2       Write data, or read data on the way back
+======  ===================================================================
+
+A node that receives byte 0 with a hop count above 0 forwards it less one. A
+node that receives a hop count of 0 with the done bit 0 executes the packet:
+it writes the register, or puts the register's value into byte 2, and sets
+the done bit. Every other byte is forwarded unchanged, one node a ring cycle
+at most. An address that holds no register reads 0 and ignores writes, and
+the packet is still marked done. A node in reset holds ``ring_in_ready`` at 0,
+and after its reset it drops bytes until the next byte with ``sop`` 1.
+
+Registers of a partition
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ============  ====  ========  ===========================================
+Address  Name          R/W   Reset     Bits
+=======  ============  ====  ========  ===========================================
+0x00     ID            R     0xD1      Constant
+0x01     CTRL          R/W   0x00      [0] enable, [1] sweep
+0x02     CHSEL         R/W   0x00      [5:0] channel select, address bits [12:7]
+0x03     SWEEP_LAST0   R/W   0xFF      Last block index swept, bits [7:0]
+0x04     SWEEP_LAST1   R/W   0xFF      Bits [15:8]
+0x05     SWEEP_LAST2   R/W   0xFF      Bits [23:16]
+0x08     STATUS        R     0x00      [0] copy pending, [1] core loaded,
+                                       [2] sweep busy, [3] sweep done, [4] open
+0x09     SCRATCH       R/W   0x00      No effect
+=======  ============  ====  ========  ===========================================
+
+CTRL, CHSEL and SWEEP_LAST are core settings. They live in the ring domain,
+and the core keeps a copy. After a ring write to any of them, STATUS bit 0
+is 1 until the core has taken a copy of all of them. The copy moves by a
+four-phase request and acknowledge handshake, one whole set at a time; a
+write during a transfer is followed by another transfer. Status bits 1 to 4
+come from the core by the same kind of handshake, and show the core's state
+a few ring cycles late.
+
+The AXI port is open (``axi_awready`` and ``axi_arready`` may be 1) only when
+the core has a copy, its enable bit is 1, and either its sweep bit is 0 or
+the sweep is done.
+
+Registers of the top
+~~~~~~~~~~~~~~~~~~~~
+
+=======  ============  ====  ========  ==========
+Address  Name          R/W   Reset     Bits
+=======  ============  ====  ========  ==========
+0x00     ID            R     0xD0      Constant
+0x09     SCRATCH       R/W   0x00      No effect
+=======  ============  ====  ========  ==========
+
+Initialization
+--------------
+
+After power-up the HBM contents are undefined. When the core receives a copy
+whose sweep bit is 1 and its sweep is not done, it writes empty blocks to
+block indices 0 to SWEEP_LAST, one block every two cycles (about 32 ms for
+all 2^24 blocks), and then sets sweep done. Software sets CHSEL, SWEEP_LAST
+and then CTRL to 0x03, and waits for STATUS bit 4. Software that knows the
+HBM contents (a testbench that starts with empty blocks, or a core reset that
+keeps the cache) sets CTRL to 0x01 and skips the sweep.
+
+Resets
+------
+
+Each domain's reset is synchronized in each level, with asynchronous
+assertion and deassertion after two clock edges. Both clocks run during
+reset.
+
+=============  ========================  =============================================
+Reset          Minimum length            What it does alone
+=============  ========================  =============================================
+core_rst_n     16 ``core_clk`` cycles    Clears every core-domain register: the
+                                         read tracker, staging, victim and hazard
+                                         state, the top's stations, and the core's
+                                         copy of the settings (sweep done too). The
+                                         AXI, HBM and far-memory partners must be
+                                         reset with it and drop their outstanding
+                                         transactions. After it, the core asks the
+                                         ring side for a copy, and the port opens as
+                                         above. The ring's registers are kept.
+ring_rst_n     4 ``ring_clk`` cycles     Returns the ring-side registers to their
+                                         reset values and drops the packet in each
+                                         node. The core's copy is kept until the
+                                         next ring write, so traffic goes on.
+=============  ========================  =============================================
+
+While a domain's reset is asserted, and until its synchronized reset ends, no
+port of that domain accepts a transfer: ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``hbm_rx_ready``, ``mem_req_valid``, ``fm_rsp_ready`` and
+``ring_in_ready`` are 0. The first transfer can take place at the first edge
+after the synchronized reset ends. A response that arrives on ``mem_rsp``
+during a core reset is dropped.
+
+Modes
+-----
+
+In ``func`` both clocks run at their periods and ``scan_en`` and
+``test_mode`` are 0. In ``shift`` both clocks run at 10 ns, ``scan_en`` and
+``test_mode`` are 1, clock gates are open through their test pin, and the
+reset synchronizers pass the reset ports straight through.
