@@ -1,0 +1,4 @@
+# Channel partition, shift mode
+
+set dcc_mode shift
+source [file join [file dirname [info script]] dcc_channel.sdc]

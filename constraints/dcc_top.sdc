@@ -1,0 +1,142 @@
+# Top level constraints
+
+# The mode files set dcc_mode to func or shift. Read alone, as the flow
+# does, the file keeps func clocks and leaves scan_en and test_mode free,
+# so that placement and repair see the shift paths as well.
+if {![info exists dcc_mode]} {
+    set dcc_mode flow
+}
+
+# Periods
+if {$dcc_mode eq "shift"} {
+    set core_period 10000
+    set ring_period 10000
+} else {
+    set core_period 943
+    set ring_period 5000
+}
+
+# Clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Test controls
+if {$dcc_mode eq "func"} {
+    # Hold the scan muxes in capture and the reset synchronizers in use.
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$dcc_mode eq "shift"} {
+    # Shift through the chains with clock gates open and resets bypassed.
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Both ports stay at one value for a whole mode, so no path from them
+    # is timed in the flow; sign-off holds them by case analysis instead.
+    set_false_path -from [get_ports {scan_en test_mode}]
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets against the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core_ports [at_mean_arrival core_clk]
+set ring_ports [at_mean_arrival ring_clk]
+
+# Budgets in func, as the chip gives them: routers one hop away on AXI,
+# the HBM controllers beside the south edge, and far memory across the die
+set axi_budget 470
+set hbm_budget 380
+set fm_budget 520
+set ring_budget 2000
+
+# Budgets in shift
+if {$dcc_mode eq "shift"} {
+    set axi_budget 3000
+    set hbm_budget 3000
+    set fm_budget 3000
+    set ring_budget 3000
+}
+set scan_budget 3000
+
+# AXI subordinates of the eight channels, core_clk
+set axi_in [get_ports -filter "direction == input" axi*]
+set axi_out [get_ports -filter "direction == output" axi*]
+set_input_delay {*}$core_ports -max $axi_budget $axi_in
+set_input_delay {*}$core_ports -min 0 $axi_in
+set_output_delay {*}$core_ports -max $axi_budget $axi_out
+set_output_delay {*}$core_ports -min 0 $axi_out
+
+# HBM block links of the eight channels, core_clk
+set hbm_in [get_ports -filter "direction == input" hbm*]
+set hbm_out [get_ports -filter "direction == output" hbm*]
+set_input_delay {*}$core_ports -max $hbm_budget $hbm_in
+set_input_delay {*}$core_ports -min 0 $hbm_in
+set_output_delay {*}$core_ports -max $hbm_budget $hbm_out
+set_output_delay {*}$core_ports -min 0 $hbm_out
+
+# Far-memory port, core_clk
+set fm_in [get_ports -filter "direction == input" fm_*]
+set fm_out [get_ports -filter "direction == output" fm_*]
+set_input_delay {*}$core_ports -max $fm_budget $fm_in
+set_input_delay {*}$core_ports -min 0 $fm_in
+set_output_delay {*}$core_ports -max $fm_budget $fm_out
+set_output_delay {*}$core_ports -min 0 $fm_out
+
+# Configuration ring, ring_clk
+set ring_in [get_ports -filter "direction == input" {ring_in_* ring_out_*}]
+set ring_out [get_ports -filter "direction == output" {ring_in_* ring_out_*}]
+set_input_delay {*}$ring_ports -max $ring_budget $ring_in
+set_input_delay {*}$ring_ports -min 0 $ring_in
+set_output_delay {*}$ring_ports -max $ring_budget $ring_out
+set_output_delay {*}$ring_ports -min 0 $ring_out
+
+# Scan chains: 0 to 7 on core_clk, 8 on ring_clk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_ports -max $scan_budget $core_scan_in
+set_input_delay {*}$core_ports -min 0 $core_scan_in
+set_output_delay {*}$core_ports -max $scan_budget $core_scan_out
+set_output_delay {*}$core_ports -min 0 $core_scan_out
+set_input_delay {*}$ring_ports -max $scan_budget [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_ports -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring_ports -max $scan_budget [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_ports -min 0 [get_ports {scan_out[8]}]
+
+if {$dcc_mode ne "shift"} {
+    # Outside shift the chain ends carry nothing that is captured, and their
+    # 3000 ps budget is for the 10 ns shift clock. Drop only their setup
+    # check, so that hold on the chain ends is still repaired.
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
+}
+
+# Crossings between core_clk and ring_clk
+# The clocks are asynchronous and every crossing passes a synchronizer or a
+# request and acknowledge handshake. Bound each crossing by the shorter
+# period (943 ps), which keeps the synchronizer's settling time and the
+# handshake's data skew below one core cycle, without clock latency.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# No hold relation exists between asynchronous clocks.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Resets
+# Both reset ports are asynchronous. They reach the clear pins of the reset
+# synchronizers and, in test mode, the bypass muxes behind them. Bound them
+# by the core period like the clock crossings.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# Assertion is asynchronous and release passes two synchronizer stages, so
+# no hold relation exists at the port.
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# Derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# The macros have typical views only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
