@@ -32,9 +32,10 @@ if {$dcc_mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
-    # Both ports stay at one value for a whole mode, so no path from them
-    # is timed in the flow; sign-off holds them by case analysis instead.
-    set_false_path -from [get_ports {scan_en test_mode}]
+    # The flow times both from the core clock edge, so that their buffer
+    # trees are sized and no scan enable pin is left unconstrained. Each
+    # holds one value for a whole mode, and sign-off takes them as constants.
+    set_input_delay -clock core_clk 0 [get_ports {scan_en test_mode}]
 }
 
 # Port drivers and loads

@@ -1,0 +1,93 @@
+# Modbury-DCC build
+
+# Tools and their settings stand in tools/flow.mk
+include tools/flow.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place model check-floorplan test-check-floorplan \
+        synthesis-table equiv early picture signoff FORCE
+
+all: place
+
+RTL := $(sort $(wildcard rtl/*.sv))
+CHANNEL := build/dcc_channel
+CHANNEL_RESULTS := $(call orfs_results,dcc_channel)
+
+# Rewrite a stamp only when the content of its inputs or settings changes,
+# so that a stage reruns for a changed file and never for a newer date.
+# $(call stamp,STAMP,FILES,SETTINGS)
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
+    if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1) changed"; fi
+
+FORCE:
+
+# Stages of the level that CI runs
+synth: $(CHANNEL)/synth/dcc_channel.v
+floorplan: $(CHANNEL)/floorplan.done
+place: $(CHANNEL)/place.done
+
+# Synthesis of the channel partition
+$(CHANNEL)/synth.sha: FORCE
+	@$(call stamp,$@,$(RTL) constraints/dcc_channel.sdc tools/synth.tcl tools/flow.mk,$(SYNTH_VT) $(SYNTH_MACROS))
+
+$(CHANNEL)/synth/dcc_channel.v: $(CHANNEL)/synth.sha
+	$(call synthesize,dcc_channel,$(CHANNEL)/synth,constraints/dcc_channel.sdc,$(RTL))
+
+# Cell counts per unit, as a run record
+synthesis-table: $(CHANNEL)/synth/dcc_channel.v
+	tclsh scripts/synthesis_table.tcl $(CHANNEL)/synth/units.tsv $(CHANNEL)/synth/cells.rpt \
+	    $(CHANNEL)/synth/synth.log $$(git rev-parse --short HEAD) "make synthesis-table" > runs/synthesis.rst
+
+# Floorplan, macros, scan swap and power grid
+CHANNEL_FLOORPLAN := flow/dcc_channel/config.mk flow/dcc_channel/macros.tcl \
+    flow/dcc_channel/scan_swap.tcl flow/dcc_channel/pdn.tcl flow/dcc_channel/write_floorplan.tcl
+
+$(CHANNEL)/floorplan.sha: $(CHANNEL)/synth/dcc_channel.v FORCE
+	@$(call stamp,$@,$< constraints/dcc_channel.sdc $(CHANNEL_FLOORPLAN) tools/flow.mk,)
+
+$(CHANNEL)/floorplan.done: $(CHANNEL)/floorplan.sha
+	$(call layout_floorplan,dcc_channel,$(CHANNEL)/synth/dcc_channel.v,constraints/dcc_channel.sdc)
+	cp $(CHANNEL_RESULTS)/2_floorplan.def $(CHANNEL)/floorplan.def
+	touch $@
+
+# Pins, scan stitching, global and detailed placement
+CHANNEL_PLACE := flow/dcc_channel/pins.tcl flow/dcc_channel/scan_stitch.tcl \
+    flow/dcc_channel/release_strips.tcl flow/dcc_channel/report_place.tcl
+
+$(CHANNEL)/place.sha: $(CHANNEL)/floorplan.done FORCE
+	@$(call stamp,$@,$(CHANNEL)/floorplan.sha $(CHANNEL_PLACE),)
+
+$(CHANNEL)/place.done: $(CHANNEL)/place.sha
+	$(call layout_place,dcc_channel)
+	cp $(CHANNEL_RESULTS)/3_place.def $(CHANNEL)/place.def
+	cp $(call orfs_reports,dcc_channel)/3_place_timing.rpt $(CHANNEL)/place_timing.rpt
+	touch $@
+
+# Floorplan and scan targets on the placed partition
+check-floorplan: $(CHANNEL)/place.done
+	CHECK_LEVEL=dcc_channel CHECK_DEF=$(CHANNEL)/place.def CHECK_CONFIG=flow/dcc_channel/config.mk \
+	    openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Each bad input must make the floorplan check fail with its message
+test-check-floorplan: $(CHANNEL)/place.done
+	scripts/test_check_floorplan.sh dcc_channel $(CHANNEL)/place.def flow/dcc_channel/config.mk
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(CHANNEL)/place.done
+	$(call equivalence,dcc_channel,$(RTL),core_clk ring_clk)
+
+# Constraints and taps of the placed partition
+early: $(CHANNEL)/place.done
+	signoff run signoff/dcc_channel.toml --early $(CHANNEL)/place.def
+
+# Picture of the placed partition
+picture: $(CHANNEL)/place.done
+	PICTURE_DEF=$(CHANNEL)/place.def PICTURE_FILE=$(CHANNEL)/place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init scripts/picture.tcl
+
+# Protocol models
+model:
+	$(MAKE) -C model
+
+signoff:
+	signoff run signoff/dcc_channel.toml
