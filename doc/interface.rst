@@ -278,9 +278,10 @@ SLVERR. An illegal write has all its W beats accepted, is answered with B
 response SLVERR, and changes nothing. Legal requests are answered OKAY.
 
 Reads return the line's latest data: the last write whose B response was
-sent before the read was accepted, or a later one. A read accepted while a
-write to the same line has not yet received its B may return the old or the
-new data.
+transferred at an edge before the one at which the read was accepted, or a
+later one. A read accepted while a write to the same line has not yet
+received its B, or at the same edge as the B, may return the old or the new
+data.
 
 Ordering
 ~~~~~~~~
@@ -309,26 +310,32 @@ What happens to a request
 Reads
 ~~~~~
 
-Every accepted read takes its place in the read tracker, in order. The
-partition then looks for the line in three places, first match wins:
+Every accepted read takes its place in the read tracker, in order, and
+reads are looked up in that order. The partition looks for the line in three
+places, first match wins:
 
 1. The staging buffer, if it holds the line's latest accepted write or a fill
-   that has arrived. The line is returned from there.
+   that has arrived and is not stale. The line is returned from there.
 2. The victim buffer, if an evicted copy of the line is still there and no
    newer copy has since been written into the block. The line is returned
    from there.
 3. The block. If the block index is locked by a read-modify-write, the read
-   waits for the unlock. Otherwise a staging entry is reserved for the read
-   and its block is read from HBM. When the block arrives, the line's slot
+   waits for the unlock and then looks in all three places again, since the
+   read-modify-write may have evicted its line. Otherwise a staging entry is
+   reserved for the read and its block is read from HBM. When the block arrives, the line's slot
    (slot 0 for an even line, slot 1 for an odd one) is a hit if it is valid,
    its encoding is 0 to 5 and its tag matches: the line is decoded and
    returned. Otherwise it is a miss: the
    line is requested from far memory with a miss tag, and the fill is
    returned on R and written into the reserved staging entry.
 
-A hit whose ID has an older miss still waiting is parked in its reserved
-staging entry behind that miss. A hit that is returned at once frees its
-reservation.
+Responses leave in ID order. While an older read of the same ID is still in
+the tracker, a read that has found its data (in staging, in the victim
+buffer or in the block) is parked, with its data in a staging entry that it
+reserved at lookup, and is returned after the older one. A read that is
+returned at once frees its reservation. A read that needs a staging entry
+and finds none free waits, and holds back the lookups behind it, so the
+entries that are reserved always belong to the oldest reads.
 
 Writes
 ~~~~~~
@@ -372,15 +379,19 @@ on ``mem_req``. When the fill arrives, the line is returned on R (after any
 older miss of the same ID) and, unless the miss is stale, placed in its block
 by read-modify-write as a clean line.
 
-A miss is stale when a write to its line was accepted after its read was
-accepted: while the block read was in flight, or while the miss was
-outstanding. A stale fill is returned on R but never placed.
+A read is marked stale when a write to its line sends its B while the read
+is still in the tracker and not yet answered: waiting to be looked up,
+waiting for a lock, with its block read in flight, or as an outstanding
+miss. A fill that arrives in the same cycle as such a B is stale too. A stale
+fill is returned on R but never placed, never matches a read, and frees its
+staging entry with the response.
 
 Writebacks
 ~~~~~~~~~~
 
 A victim entry is sent as a writeback (two ``mem_req`` beats) with the
-address rebuilt from its tag, block index, line number and ``CHSEL``. A
+address rebuilt from its tag, block index, line number and ``CHSEL``. The
+victim entries of one line are sent in the order of their evictions, and a
 writeback is not sent while an earlier writeback of the same line is waiting
 for its acknowledgement. The entry is freed when the acknowledgement arrives,
 and until then reads of its line are served from it, unless a newer copy has
@@ -403,9 +414,9 @@ Read of a line in the victim buffer                        Served from the victi
 Read of a locked block                                     Waits for the unlock, then reads the new block.
 Read with a miss to the same line outstanding              Reads the block again and, if it misses, sends a
                                                            second miss; both fills carry the same data.
-Write to a line with a block read or miss in flight        The miss is stale: its fill goes to R only.
-Eviction of a line whose earlier writeback is unanswered   The new writeback waits for the earlier
-                                                           acknowledgement.
+Write to a line with a read of it not yet answered         The read is stale: its fill goes to R only.
+Eviction of a line whose earlier writeback is unanswered   The new writeback waits for the earlier one to be
+                                                           sent and acknowledged.
 Fill for a line whose block holds another tag              The other lines are evicted (dirty ones written back).
 Miss tags, writeback tags, staging or victim entries       The port that needs them waits (``axi_arready``,
 all in use                                                 ``axi_awready``, ``hbm_rx_ready`` or placement); no
