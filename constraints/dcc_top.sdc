@@ -32,10 +32,13 @@ if {$dcc_mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
-    # The flow times both from the core clock edge, so that their buffer
-    # trees are sized and no scan enable pin is left unconstrained. Each
-    # holds one value for a whole mode, and sign-off takes them as constants.
-    set_input_delay -clock core_clk 0 [get_ports {scan_en test_mode}]
+    # The flow leaves scan_en free, timed from the core clock edge, so that
+    # the shift paths get hold repair and the scan enable gets a buffer
+    # tree. test_mode stays at its func value: it reaches both clock domains
+    # through the reset bypass, where a core-clock delay on it would be
+    # timed as a crossing.
+    set_input_delay -clock core_clk 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # Port drivers and loads
@@ -128,9 +131,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Resets
 # Both reset ports are asynchronous. They reach the clear pins of the reset
-# synchronizers and, in test mode, the bypass muxes behind them. Bound them
-# by the core period like the clock crossings.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# synchronizers and, in test mode, every register through the bypass muxes.
+# Bound their way to the registers by the core period, like the clock
+# crossings. Their way on to the ready outputs, which drop at once in reset,
+# is no clocked path and is left untimed.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] -to [all_registers]
 # Assertion is asynchronous and release passes two synchronizer stages, so
 # no hold relation exists at the port.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

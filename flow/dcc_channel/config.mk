@@ -21,10 +21,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 # has no scan twin, and scan and clock gate cells are placed by script only.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Floorplan: 72 um wide to fit the top's row of partitions, height from the
-# synthesized area at 54% utilization
-export DIE_AREA = 0 0 72 230.04
-export CORE_AREA = 0 0 72 230.04
+# Floorplan: 72 um wide to fit the top's row of partitions. The height is
+# the synthesized area (13,655 um2 with the macros) plus the scan flops'
+# growth (1,243 um2) at 54% utilization, rounded up to 1,420 rows.
+export DIE_AREA = 0 0 72 383.4
+export CORE_AREA = 0 0 72 383.4
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1

@@ -37,7 +37,11 @@ set report $::env(REPORTS_DIR)/3_place_timing.rpt
 report_wns -digits 1 > $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 1 >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew capacitance fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 5 \
+    -sort_by_slack -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $report
 puts "Placed timing: [sta::format_time [sta::worst_slack_cmd max] 1] ps worst, [sta::format_time [sta::total_negative_slack_cmd max] 1] ps total"
