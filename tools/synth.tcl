@@ -28,6 +28,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep the units apart, each built in place with the timing of the whole,
+# so that every cell name begins with its unit's instance
+set_keep_hierarchy -all -min_size 200 -in_place
+
 # Read the design and its constraints
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
@@ -39,22 +43,25 @@ report_checks -path_count 20 > $out/timing.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_design_area
 
-# Count cells under each unit instance
+# Write the netlist and a reference list of registers
+write_netlist -flat -paths $out/$top.v
+write_register_record $out/registers.txt
+
+# Count the cells under each unit instance by their names in the netlist
 set counts [dict create]
-foreach cell [get_cells *] {
-    set name [get_name $cell]
-    set unit [lindex [split $name .] 0]
-    if {$unit eq $name} {
-        set unit (top)
+set stream [open $out/$top.v]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^  (\S+) \\?([^ (]+)} $line -> cell name] && $cell ne "module" && ![string match {[a-z]*put} $cell] && $cell ne "wire"} {
+        set unit [lindex [split $name ./] 0]
+        if {$unit eq $name} {
+            set unit (top)
+        }
+        dict incr counts $unit
     }
-    dict incr counts $unit
 }
+close $stream
 set report [open $out/units.tsv w]
 dict for {unit count} $counts {
     puts $report "$unit\t$count"
 }
 close $report
-
-# Write the netlist and a reference list of registers
-write_netlist $out/$top.v
-write_register_record $out/registers.txt
