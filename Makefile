@@ -16,8 +16,8 @@ CHANNEL_RESULTS := $(call orfs_results,dcc_channel)
 # Rewrite a stamp only when the content of its inputs or settings changes,
 # so that a stage reruns for a changed file and never for a newer date.
 # $(call stamp,STAMP,FILES,SETTINGS)
-stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
-    if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1) changed"; fi
+stamp = mkdir -p $(dir $(1)) && new=$(1).$$$$ && { sha256sum $(2); echo '$(3)'; } | sha256sum > $$new && \
+    if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "$(1) changed"; fi
 
 FORCE:
 

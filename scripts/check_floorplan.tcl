@@ -326,7 +326,7 @@ if {[dict exists $target chains]} {
     } elseif {[llength $core] && [tcl::mathfunc::max {*}$core] - [tcl::mathfunc::min {*}$core] > 1} {
         fail "core chains unequal: $core"
     } else {
-        pass "[expr {[llength $lengths] / 2}] scan chains hold all $scan_flops scan flops: [dict values $lengths]"
+        pass "[expr {[llength $lengths] / 2}] scan chains hold all $scan_flops scan flops: [lmap {clock length} $lengths {set length}]"
     }
 }
 

@@ -75,5 +75,5 @@ puts [format "%-25s  %s" "Area, macros included" "$area um2"]
 foreach kind {R L SL} name {RVT LVT SLVT} {
     puts [format "%-25s  %.1f%%" "$name cells" [expr {100.0 * $vt($kind) / max($total, 1)}]]
 }
-puts [format "%-25s  %s" "Estimated worst slack" "$slack ps"]
+puts [format "%-25s  %s" "Worst slack, ideal clocks" "$slack ps"]
 puts $rule
