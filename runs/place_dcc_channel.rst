@@ -1,0 +1,95 @@
+Channel partition through placement
+===================================
+
+The partition was taken from the RTL at commit 24ef19b through synthesis,
+floorplan, scan swap and stitching, timing-driven global placement and
+detailed placement with ``make place``, and timed at the slow corner (SS,
+0.63 V, 100 C) with the flow constraints: func clocks, ``scan_en`` free,
+5% derates on cells and nets, 10% on the macros and 28 ps of setup
+uncertainty. Clocks are ideal at this stage. The whole run took 77 s on 8
+threads, of which synthesis took 11 s.
+
+Results
+-------
+
+==================================  ==============  ==============
+Figure                              First run       Second run
+==================================  ==============  ==============
+RTL commit                          0a19d44         24ef19b
+Synthesized cells                   61,027          62,017
+Scan flops after the swap           16,935          17,138
+Placed cells, taps excluded         71,470          71,910
+Utilization (cells and macros)      57%             57.4%
+SLVT share of placed cells          10.6%           about 10%
+Worst setup slack                   -225 ps         -263 ps
+Total negative slack                -133.2 ns       -171.6 ns
+Failing endpoints                   2,308           2,047
+Worst hold slack                    +20 ps          +18 ps
+==================================  ==============  ==============
+
+The target at placement is a worst slack of -47 ps, so the partition
+misses it by 216 ps. The floorplan check passed on the second run, and so
+did an early sign-off run of the func and shift constraints on its DEF.
+
+Failing paths
+-------------
+
+Every failing path lies in logic that the RTL asks for in one cycle, and
+each group below misses by far more than a better placement could win.
+The failing endpoints of the second run fall into these groups.
+
+==========================================  =========  ===========
+Start and end                               Endpoints  Worst slack
+==========================================  =========  ===========
+``axi_rready``, ``axi_wvalid``,             591        -263 ps
+``axi_awvalid``, ``axi_arvalid``,
+``axi_bready`` into ``u_axi``
+``u_read_track`` into ``u_hbm``             335        -232 ps
+Registers of ``u_compress``                 486        -218 ps
+Registers of ``u_decompress``               66         -200 ps
+``hbm_tx_ready`` into ``u_hbm``             281        -164 ps
+``mem_req_ready`` into ``u_mem``            59         -160 ps
+``u_staging`` into ``u_victim``             64         -128 ps
+Others (staging, hazard, tracker)           165        -96 ps
+==========================================  =========  ===========
+
+Handshake inputs. A ready or valid input arrives 530 ps (AXI) or 440 ps
+(HBM) after the clock, by the port budget, and then passes ten to twelve
+gates to the enables of the 256-bit and 288-bit data registers::
+
+    530.0  530.0 ^ input external delay
+     20.6  550.6 ^ axi_rready (in)
+     ...
+     62.5 1123.5 ^ u_axi._07694_/Y (AO32x1_ASAP7_75t_SL)
+                 u_axi.axi_rdata[26]$_DFFE_PP_/D
+   -251.3   slack (VIOLATED)
+
+The plan puts a register next to every port pin, so that a port path holds
+one gate at most. The RTL must register these inputs (a skid buffer on each
+channel) before they steer any wide register.
+
+HBM receive enable. The enable of the 288-bit ``u_hbm.rx_beat`` register is
+worked out in the same cycle from ``u_read_track.head_line`` through the
+tracker and back into ``u_hbm``, 22 gates and a buffer tree for 288 loads.
+The enable should come from a register, computed one cycle ahead.
+
+Compressor. The delta-fit checks of 32 bytes, the choice of encoding and
+the packing of ``out_payload`` stand in one cycle behind the staging
+buffer's read data, about 25 gates. The checks and the packing need a
+register between them.
+
+Decompressor. The upper 32-bit lane of each 64-bit word waits for the carry
+of the lower lane in the same cycle as the delta selection, a 64-bit carry
+chain of 37 gates even on SLVT cells. A carry-select upper lane, or the
+delta selection moved into the stage before, removes it.
+
+What was not checked
+--------------------
+
+Clock trees, hold repair, routing and parasitics follow later stages, so
+the hold figure above is from ideal clocks. The macros have typical views
+only, so every path into or out of them is an estimate. The partition holds
+2.6 times the planned 24,000 cells, and the die was sized for that count;
+a smaller RTL will give a shorter die. The early sign-off run of the
+committed configuration needs ``designs/dcc_channel.json``, which did not
+exist yet; the run above used a stand-in outside the repository.
