@@ -1,0 +1,61 @@
+# Top level flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+# Design
+export DESIGN_NAME = dcc_top
+export DESIGN_NICKNAME = dcc_top
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/dcc_top.sdc
+
+# Libraries: all three thresholds at the slow corner, and the partition's
+# abstract and slow timing view. The SRAM views are read only because the
+# constraints derate them by name, as they are seen in flat timing.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+CHANNEL_VIEWS ?= $(PROJECT_DIR)/build/dcc_top/abstract
+export ADDITIONAL_LEFS = $(CHANNEL_VIEWS)/dcc_channel.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(CHANNEL_VIEWS)/dcc_channel_slow.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan. The die is eight partitions from their abstract, eight
+# channels and the keep-out gap wide, and the partition row with a channel
+# above and below high. Channels are whole multiples of 0.144 um, the common
+# pitch of the M3 and M5 tracks, so that every partition pin stays on a top
+# track, and the north and south channels are whole rows of 0.27 um.
+export CHANNEL_WIDTH = 11.952
+export GAP_WIDTH = 59.904
+export CHANNEL_HEIGHT = 11.88
+CHANNEL_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(CHANNEL_VIEWS)/dcc_channel.lef 2>/dev/null)
+DIE_SIZE := $(shell echo $(CHANNEL_SIZE) | awk '{printf "%.3f %.3f", \
+    8 * $$1 + 8 * $(CHANNEL_WIDTH) + $(GAP_WIDTH), $$2 + 2 * $(CHANNEL_HEIGHT)}')
+export DIE_AREA = 0 0 $(DIE_SIZE)
+export CORE_AREA = 0 0 $(DIE_SIZE)
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.54
+# The partition's scan swap serves the top's flops unchanged
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dcc_channel/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M3 M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl

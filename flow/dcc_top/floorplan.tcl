@@ -1,0 +1,267 @@
+# Top floorplan
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_height [expr {[$die dy] / double($dbu)}]
+set channel_width $::env(CHANNEL_WIDTH)
+set channel_height $::env(CHANNEL_HEIGHT)
+set gap_width $::env(GAP_WIDTH)
+
+proc microns {value} {
+    upvar dbu dbu
+    expr {$value / double($dbu)}
+}
+
+# Close an area to cells: a placement blockage, and the rows cut away
+# under it, so that no tap or supply rail is left there
+proc close_area {region} {
+    upvar dbu dbu block block
+    create_blockage -region $region
+    lassign [lmap value $region {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+            continue
+        }
+        set site [$row getSite]
+        set step [$row getSpacing]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_x [$box xMin]
+        set row_y [$box yMin]
+        set row_end [$box xMax]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($x1 - $row_x) / $step}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $step
+        }
+        set east_x [expr {$row_x + (($x2 - $row_x + $step - 1) / $step) * $step}]
+        set east_sites [expr {($row_end - $east_x) / $step}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $step
+        }
+    }
+}
+
+# Find the partitions and order them by the index in their names
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dcc_channel"} {
+        regexp {(\d+)$} [$inst getName] -> index
+        lappend partitions [list $index $inst]
+    }
+}
+set partitions [lmap pair [lsort -integer -index 0 $partitions] {lindex $pair 1}]
+if {[llength $partitions] != 8} {
+    error "found [llength $partitions] partitions, not 8"
+}
+set master [[lindex $partitions 0] getMaster]
+set partition_width [microns [$master getWidth]]
+set partition_height [microns [$master getHeight]]
+
+# Place the partitions west to east in one row, all R0, with the keep-out
+# gap between the sixth and seventh
+set x $channel_width
+set index 0
+foreach inst $partitions {
+    place_macro -macro_name [$inst getName] -location [list $x $channel_height] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    puts [format "Partition %s at %.3f %.3f" [$inst getName] $x $channel_height]
+    set x [expr {$x + $partition_width + ($index == 5 ? $gap_width : $channel_width)}]
+    incr index
+}
+set partition_bottom $channel_height
+set partition_top [expr {$channel_height + $partition_height}]
+
+# Keep-out for the thermal sensor and process monitor: 40 x 30 um on the
+# south edge, centred in the gap, closed to cells and to every layer up
+# to M7
+set gap_west [microns [[[lindex $partitions 5] getBBox] xMax]]
+set gap_east [microns [[[lindex $partitions 6] getBBox] xMin]]
+set gap_middle [expr {($gap_west + $gap_east) / 2.0}]
+set keepout [list [expr {$gap_middle - 20.0}] 0.0 [expr {$gap_middle + 20.0}] 30.0]
+close_area $keepout
+foreach layer [$tech getLayers] {
+    if {[$layer getType] in {ROUTING CUT} && [$layer getNumber] <= [[$tech findLayer M7] getNumber]} {
+        create_obstruction -region $keepout -layer [$layer getName]
+    }
+}
+puts [format "Keep-out %.3f %.3f to %.3f %.3f" {*}$keepout]
+
+# Pin span of a group of partition pins, in microns
+proc pin_span {inst pattern} {
+    upvar dbu dbu
+    set low ""
+    set high ""
+    foreach iterm [$inst getITerms] {
+        if {[string match $pattern [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+            set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+        }
+    }
+    list [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]
+}
+
+# Cell area of each station, from the cells that carry its name
+set station_area [dict create]
+foreach inst [$block getInsts] {
+    set cell [$inst getMaster]
+    if {[$cell getType] eq "CORE" && [regexp {^(u_r(?:eq|sp)_station\d)\.} [$inst getName] -> station]} {
+        if {![dict exists $station_area $station]} {
+            dict set station_area $station 0.0
+        }
+        dict set station_area $station [expr {[dict get $station_area $station] + [$cell getArea] / double($dbu) / $dbu}]
+    }
+}
+
+# Station windows: each eastbound station sits in the south channel under
+# its partition's mem_req_ pins, each westbound one in the north channel
+# over its mem_rsp_ pins. A window is as wide as its station needs at half
+# density, centred on the pins and kept within the partition's width. A
+# strip along the die edge is left open for the port buffers.
+set strip_height 4.32
+set station_density 0.5
+set band_height [expr {$channel_height - $strip_height}]
+set windows {south {} north {}}
+set index 0
+foreach inst $partitions {
+    set west [microns [[$inst getBBox] xMin]]
+    set east [microns [[$inst getBBox] xMax]]
+    foreach {side station pattern} {south u_req_station mem_req_* north u_rsp_station mem_rsp_*} {
+        lassign [pin_span $inst $pattern] low high
+        set area [dict get $station_area $station$index]
+        set width [expr {min($east - $west, max($high - $low, $area / $station_density / $band_height))}]
+        set left [expr {max($west, min(($low + $high - $width) / 2.0, $east - $width))}]
+        set right [expr {$left + $width}]
+        dict lappend windows $side [list $left $right]
+        puts [format "Station %s%d window %.3f to %.3f, %s side, %.0f um2 of cells" \
+            $station $index $left $right $side $area]
+    }
+    incr index
+}
+
+# Hold each station in its window: its cells, and the unnamed gates whose
+# nets reach the cells of that unit alone, join a group whose region is the
+# window. Other cells may still use the window.
+set members [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_[a-z_]+\d?)\.} [$inst getName] -> unit]} {
+        dict set members [$inst getName] $unit
+    }
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+    foreach inst [$block getInsts] {
+        set cell [$inst getMaster]
+        if {[dict exists $members [$inst getName]] || [$cell isBlock] || [$cell getType] ne "CORE"} {
+            continue
+        }
+        set reached {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set name [[$other getInst] getName]
+                if {[dict exists $members $name]} {
+                    lappend reached [dict get $members $name]
+                }
+            }
+        }
+        if {[llength [lsort -unique $reached]] == 1} {
+            dict set members [$inst getName] [lindex $reached 0]
+        }
+    }
+}
+set index 0
+foreach side {south north} station {u_req_station u_rsp_station} {
+    set band [expr {$side eq "south" ? [list $strip_height $partition_bottom] \
+        : [list $partition_top [expr {$die_height - $strip_height}]]}]
+    set index 0
+    foreach window [dict get $windows $side] {
+        lassign $window left right
+        lassign $band bottom top
+        set name $station$index
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+        set group [odb::dbGroup_create $region $name]
+        set count 0
+        dict for {inst_name owner} $members {
+            if {$owner eq $name} {
+                $group addInst [$block findInst $inst_name]
+                incr count
+            }
+        }
+        puts "Station $name region: $count cells"
+        incr index
+    }
+}
+
+# Block the north and south channels between the first and last partition
+# except for the station windows; the edge strips stay open
+set first_west [microns [[[lindex $partitions 0] getBBox] xMin]]
+set last_east [microns [[[lindex $partitions end] getBBox] xMax]]
+set bands [list \
+    south $strip_height $partition_bottom \
+    north $partition_top [expr {$die_height - $strip_height}]]
+foreach {side bottom top} $bands {
+    set start $first_west
+    foreach window [lsort -real -index 0 [dict get $windows $side]] {
+        lassign $window left right
+        if {$left > $start} {
+            close_area [list $start $bottom $left $top]
+        }
+        set start $right
+    }
+    if {$last_east > $start} {
+        close_area [list $start $bottom $last_east $top]
+    }
+}
+
+# Pins of the channel links straight over or under the partition pins that
+# they feed, with the same shape on the same layer and track
+set placed 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![regexp {^(axi|hbm)\d_} [$bterm getName]]} {
+        continue
+    }
+    set target ""
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set target $iterm
+        }
+    }
+    if {$target eq ""} {
+        error "port [$bterm getName] reaches no partition"
+    }
+    set pin_box ""
+    foreach mpin [[$target getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            set pin_box $geometry
+        }
+    }
+    set layer [$pin_box getTechLayer]
+    set box [$target getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set half [expr {[$pin_box getDX] / 2}]
+    set height [$pin_box getDY]
+    if {[$box yMax] == [[[$target getInst] getBBox] yMax]} {
+        set y1 [expr {[$die yMax] - $height}]
+    } else {
+        set y1 [$die yMin]
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {$middle - $half}] $y1 [expr {$middle + $half}] [expr {$y1 + $height}]
+    $bpin setPlacementStatus FIRM
+    incr placed
+}
+puts "Pins placed over the partitions: $placed"
+
+# Core clock at the middle of the west edge
+place_pin -pin_name core_clk -layer M4 -location [list 0 [expr {$die_height / 2.0}]] -force_to_die_boundary
