@@ -89,5 +89,31 @@ picture: $(CHANNEL)/place.done
 model:
 	$(MAKE) -C model
 
+# Top level
+include Makefile.top
+
+# Continuous integration: each check runs under scripts/listed.sh, which
+# lets a failure pass only where signoff/pending lists it, with its figure
+.PHONY: ci ci-function ci-channel ci-top
+ci: ci-function ci-channel ci-top
+	@echo "ci: all checks ran"
+
+ci-function:
+	scripts/listed.sh signoff_dcc_channel_function \
+	    signoff run signoff/dcc_channel.toml --only lock,design,bench -j 8 --out build/signoff/ci_dcc_channel
+	scripts/listed.sh signoff_dcc_top_function \
+	    signoff run signoff/dcc_top.toml --only lock,design,bench -j 8 --out build/signoff/ci_dcc_top
+
+ci-channel: place
+	scripts/listed.sh floorplan_dcc_channel $(MAKE) --no-print-directory check-floorplan
+	scripts/listed.sh floorplan_check_cases $(MAKE) --no-print-directory test-check-floorplan
+	scripts/listed.sh placed_timing_dcc_channel scripts/placed_slack.sh $(CHANNEL)/place_timing.rpt -47
+	scripts/listed.sh equivalence_dcc_channel $(MAKE) --no-print-directory equiv
+	scripts/listed.sh early_dcc_channel $(MAKE) --no-print-directory early
+
+ci-top: top-synth top-abstract
+	scripts/listed.sh early_dcc_top \
+	    signoff run signoff/dcc_top.toml --early $(TOP)/synth/dcc_top.v --out build/signoff/ci_dcc_top_early
+
 signoff:
 	signoff run signoff/dcc_channel.toml

@@ -48,6 +48,13 @@ modes = ["shift"]
 input_ns = [0.0, 3.06]
 output_ns = [0.0, 3.06]
 
+# Scan ports carry no data in func; their delay is the shift budget
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 3.06]
+output_ns = [0.0, 3.06]
+
 # Macros
 [[macro]]
 name = "fakeram7_64x256"
