@@ -94,9 +94,13 @@ include Makefile.top
 
 # Continuous integration: each check runs under scripts/listed.sh, which
 # lets a failure pass only where signoff/pending lists it, with its figure
-.PHONY: ci ci-function ci-channel ci-top
-ci: ci-function ci-channel ci-top
+.PHONY: ci ci-function ci-channel ci-top test-scripts
+ci: test-scripts ci-function ci-channel ci-top
 	@echo "ci: all checks ran"
+
+# Own checks on their bad and good inputs
+test-scripts:
+	scripts/test_scripts.sh
 
 ci-function:
 	scripts/listed.sh signoff_dcc_channel_function \
