@@ -8,6 +8,7 @@
     "rtl/dcc_sram_64x256.sv",
     "rtl/dcc_rf_128x64.sv",
     "rtl/dcc_skid_buffer.sv",
+    "rtl/dcc_queue.sv",
     "rtl/dcc_ring_node.sv",
     "rtl/dcc_block_parser.sv",
     "rtl/dcc_decompress.sv",
@@ -57,7 +58,7 @@
       "tb/dcc_bench_pkg.sv",
       "tb/dcc_axi_manager.sv",
       "tb/dcc_hbm_model.sv",
-      "tb/dcc_mem_model.sv",
+      "tb/dcc_far_model.sv",
       "tb/dcc_ring_driver.sv",
       "models/ICGx1_ASAP7_75t_R.sv",
       "tb/dcc_top_tb.sv"
@@ -72,7 +73,8 @@
       "+test=miss",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
