@@ -9,6 +9,7 @@
     "rtl/dcc_rf_128x64.sv",
     "rtl/dcc_skid_buffer.sv",
     "rtl/dcc_queue.sv",
+    "rtl/dcc_first_one.sv",
     "rtl/dcc_ring_node.sv",
     "rtl/dcc_block_parser.sv",
     "rtl/dcc_decompress.sv",
