@@ -140,10 +140,17 @@ Partition
 ~~~~~~~~~
 
 At the requirements' 24,000 cells of 0.18 um2 (4,320 um2) and 54%
-utilization, with 4,236 um2 of macros, the partition core is about
-15,800 um2. Eight partitions in a row in a 3:1 block then give partitions of
-72 x 220 um. The outline is fixed at 72 um wide and its height is derived
-from the first synthesis in ``runs/synthesis.rst``.
+utilization, with 4,236 um2 of macros, the partition core would be about
+15,800 um2, or 72 x 220 um. The synthesized partition is larger (see
+``runs/synthesis.rst``): 13,040 um2 with its macros, and about 1,250 um2 more
+once every flop is a scan flop, so 54% utilization needs about 26,500 um2.
+
+The partition's width w is chosen so that the block stays at 3:1. The block
+is 8w + 156 um wide (eight partitions, eight 12 um channels less one, and
+the 60 um gap) and h + 24 um tall, so 8w + 156 = 3(h + 24), and w h =
+26,500 um2 gives w = 94.6 um and h = 280 um. The outline is 94.608 x
+280.26 um: 657 tracks of 0.144 um (the common pitch of M3 and M5, so that
+the top's pins stay on the partition's tracks) by 1,038 rows of 0.27 um.
 
 Data flows from south to north for reads and from north to south for
 writes. The two staging macros are stacked at the north-west (33.25 x
@@ -169,7 +176,7 @@ Block
 Region                                                   Width or height
 =======================================================  ================
 West channel (clock entry, ring ports, ring return)      12 um
-Partitions 0 to 7                                        8 x 72 um
+Partitions 0 to 7                                        8 x 94.6 um
 Vertical channels between partitions                     6 x 12 um
 Keep-out gap between partitions 5 and 6                  60 um
 East channel (gearbox and far-memory port)               12 um
@@ -179,8 +186,9 @@ South channel (eastbound chain and stations, HBM         12 um
 feed-through, port buffers)
 =======================================================  ================
 
-The block is 12 + 8 x 72 + 6 x 12 + 60 + 12 = 732 um wide and 220 + 2 x 12 =
-244 um tall, a ratio of 3.0. Each partition's AXI pins lie under the block's
+With channels of 11.952 um (83 tracks) and a gap of 59.904 um, the block is
+8 x 94.608 + 8 x 11.952 + 59.904 = 912.4 um wide and 280.26 + 2 x 11.88 =
+304.0 um tall, a ratio of 3.0. Each partition's AXI pins lie under the block's
 own AXI pins and its HBM pins over the block's HBM pins, so every crossing of
 a channel is a straight vertical wire.
 
@@ -209,7 +217,9 @@ buffers on double-width, double-spaced M6 and M7, with repeaters at the
 channel crossings. It never enters the south channel, so it does not meet
 the keep-out. The stations take the clock from the trunk in the north
 channel, or from a branch down the nearest vertical channel for the south
-channel. The farthest sink is about 830 um of wire from the clock pin.
+channel. The farthest sink is about 1,300 um of wire from the clock pin (150 um up
+the west channel, 900 um along the north channel and 280 um down the
+partition).
 
 ==================================================  =================================
 Budget at SS                                        Value

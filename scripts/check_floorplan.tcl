@@ -9,7 +9,7 @@ set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/o
 # Targets of each level
 set targets {
     dcc_channel {
-        width 72.0
+        width 94.608
         utilization {50 58}
         top_layer M6
         macros {

@@ -1,3 +1,3 @@
-# expect: die width 80.000 um, not 72.000
+# expect: die width 100.000 um, not 94.608
 # Widen the die past the partition pitch of the top
-s/^DIEAREA ( 0 0 ) ( 72000 /DIEAREA ( 0 0 ) ( 80000 /
+s/^DIEAREA ( 0 0 ) ( 94608 /DIEAREA ( 0 0 ) ( 100000 /
