@@ -5,7 +5,7 @@ include tools/flow.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place model check-floorplan test-check-floorplan \
-        synthesis-table equiv early picture signoff FORCE
+        synthesis-table equiv test-equiv early picture signoff FORCE
 
 all: place
 
@@ -75,6 +75,11 @@ test-check-floorplan: $(CHANNEL)/place.done
 # Equivalence of the placed netlist with the RTL
 equiv: $(CHANNEL)/place.done
 	$(call equivalence,dcc_channel,$(RTL),core_clk ring_clk)
+
+# Each equivalence job must fail on a netlist with one register input
+# inverted, here the register behind axi_arready
+test-equiv: equiv
+	$(call equivalence_fault,dcc_channel,core_clk ring_clk,u_axi.u_ar.ready)
 
 # Constraints and taps of the placed partition
 early: $(CHANNEL)/place.done
