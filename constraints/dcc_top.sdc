@@ -131,11 +131,18 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Resets
 # Both reset ports are asynchronous. They reach the clear pins of the reset
-# synchronizers and, in test mode, every register through the bypass muxes.
-# Bound their way to the registers by the core period, like the clock
-# crossings. Their way on to the ready outputs, which drop at once in reset,
-# is no clocked path and is left untimed.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] -to [all_registers]
+# synchronizers and, in test mode, every register through the bypass muxes;
+# in a block they also reach registers of the next level through the readies
+# and valids that each level drops at once in reset. Only assertion travels
+# these paths, since release leaves each synchronizer from its clocked
+# second stage, and every register reached is itself held in reset by its
+# own synchronizer. Bound them well inside the minimum reset length (16 core
+# cycles or 4 ring cycles): four core cycles for the core reset, which
+# crosses the block from the west edge, and one ring cycle for the ring
+# reset. Their way on to the ready outputs is no clocked path and is left
+# untimed.
+set_max_delay 3772 -ignore_clock_latency -from [get_ports core_rst_n] -to [all_registers]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [all_registers]
 # Assertion is asynchronous and release passes two synchronizer stages, so
 # no hold relation exists at the port.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
