@@ -175,7 +175,8 @@ hbm_rx_last            in     1      The beat is beat 1 of a block
 
 A block write is two consecutive write beats, beat 0 with ``hbm_tx_last`` 0
 and beat 1 with it 1, and the same index on both; no other write beat comes
-between them. The controller executes commands in link order: a read command
+between them. ``hbm_rx_last`` is not checked: the partition counts beats. The
+controller executes commands in link order: a read command
 returns the block as written by every write whose beat 1 was transferred in
 an earlier beat or in the same beat. Blocks come back on ``hbm_rx`` in the
 order of their read commands, as two beats.
@@ -274,8 +275,10 @@ A request is legal when it is one whole line: ``len`` 1, ``size`` 5,
 ``axi_wstrb`` 1 on both beats. Beat 0 holds line bytes 0 to 31.
 
 An illegal read is answered with ``len``\ +1 R beats of zero data, response
-SLVERR. An illegal write has all its W beats accepted, is answered with B
-response SLVERR, and changes nothing. Legal requests are answered OKAY.
+SLVERR. An illegal write has all its W beats accepted, up to the beat with
+``axi_wlast``, is answered with B response SLVERR, and changes nothing. A
+write whose ``axi_wlast`` does not come on its second beat is illegal too.
+Legal requests are answered OKAY.
 
 Reads return the line's latest data: the last write whose B response was
 transferred at an edge before the one at which the read was accepted, or a
@@ -491,7 +494,10 @@ Initialization
 After power-up the HBM contents are undefined. When the core receives a copy
 whose sweep bit is 1 and its sweep is not done, it writes empty blocks to
 block indices 0 to SWEEP_LAST, one block every two cycles (about 32 ms for
-all 2^24 blocks), and then sets sweep done. Software sets CHSEL, SWEEP_LAST
+all 2^24 blocks), and then sets sweep done. The sweep starts once no block
+write or read command is pending, and the AXI port stays closed while it
+runs. Sweep done stays set until the next core reset, so writing the sweep
+bit again does not start another sweep. Software sets CHSEL, SWEEP_LAST
 and then CTRL to 0x03, and waits for STATUS bit 4. Software that knows the
 HBM contents (a testbench that starts with empty blocks, or a core reset that
 keeps the cache) sets CTRL to 0x01 and skips the sweep.

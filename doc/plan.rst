@@ -51,9 +51,14 @@ Use                                          Wrapper               Macro        
 ===========================================  ====================  ========================  =====
 Staging, 64 lines (beat 0 in one macro,      ``dcc_sram_64x256``   ``fakeram7_64x256``,      2
 beat 1 in the other)                                               single port
-Victim-pair buffer, 64 lines as 128          ``dcc_rf_128x64``     ``fakeregfile_128x64``,   4
+Victim-pair buffer, 32 lines as 64           ``dcc_rf_128x64``     ``fakeregfile_128x64``,   4
 entries of 256 bits                                                one read, one write port
 ===========================================  ====================  ========================  =====
+
+The victim buffer tracks 32 lines, half of what its four macros hold,
+because its address table and search are paid for in cells and the
+partition is already above its planned size. Placement waits when it is
+full.
 
 Both macros have typical-only Liberty, so every timing and power figure that
 rests on them is an estimate, and sign-off derates them by 10%. Their pins

@@ -12,24 +12,24 @@ threads, of which synthesis took 11 s.
 Results
 -------
 
-==================================  ==============  ==============
-Figure                              First run       Second run
-==================================  ==============  ==============
-RTL commit                          0a19d44         24ef19b
-Synthesized cells                   61,027          62,017
-Scan flops after the swap           16,935          17,138
-Placed cells, taps excluded         71,470          71,910
-Utilization (cells and macros)      57%             57.4%
-SLVT share of placed cells          10.6%           about 10%
-Worst setup slack                   -225 ps         -263 ps
-Total negative slack                -133.2 ns       -171.6 ns
-Failing endpoints                   2,308           2,047
-Worst hold slack                    +20 ps          +18 ps
-==================================  ==============  ==============
+==================================  ==============  ==============  ==============
+Figure                              First run       Second run      Third run
+==================================  ==============  ==============  ==============
+RTL commit                          0a19d44         24ef19b         c9d2b67
+Outline                             72 x 383.4 um   72 x 383.4 um   94.608 x
+                                                                    280.26 um
+Synthesized cells                   61,027          62,017          53,390
+Scan flops after the swap           16,935          17,138          17,309
+Placed cells, taps excluded         71,470          71,910          63,908 (all)
+Utilization (cells and macros)      57%             57.4%           56.6%
+Worst setup slack                   -225 ps         -263 ps         -13.6 ps
+Total negative slack                -133.2 ns       -171.6 ns       -40.4 ps
+Worst hold slack                    +20 ps          +18 ps          +16.8 ps
+==================================  ==============  ==============  ==============
 
-The target at placement is a worst slack of -47 ps, so the partition
-misses it by 216 ps. The floorplan check passed on the second run, and so
-did an early sign-off run of the func and shift constraints on its DEF.
+The target at placement is a worst slack of -47 ps. The first two runs
+missed it by about 200 ps, and the third meets it. The floorplan check
+passed on the second and third runs.
 
 Failing paths
 -------------
@@ -83,13 +83,37 @@ of the lower lane in the same cycle as the delta selection, a 64-bit carry
 chain of 37 gates even on SLVT cells. A carry-select upper lane, or the
 delta selection moved into the stage before, removes it.
 
+Third run
+---------
+
+Between the second and third runs the RTL took the fixes named above: skid
+buffers on the handshake inputs, registered enables for the HBM receive
+registers, a registered line and encoding in the compressor, two-level
+free-entry searches, and a decompressor whose stage 2 holds only 16-bit
+adders. A run on the way (commit 8fbdced) still missed by 100 ps in the
+decompressor::
+
+     97.7   97.7 v u_decompress.stage_base[23]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+     ...    (ten OR gates of a 48-bit increment)
+    953.2        ^ u_decompress.out_line[315]$_DFF_P_/D
+    -99.9   slack (VIOLATED)
+
+The increment and decrement of the shared base were moved into stage 1, and
+the worst path left the decompressor. The outline was widened at the same
+time so that the block stays at 3:1 (``doc/plan.rst``, Floorplan). The
+remaining misses are ``axi_wvalid`` into ``u_axi.u_w.ready`` (-13.6 ps) and a
+few HBM output registers (-3 ps), within the target.
+
+A trial that mapped synthesis against a 15% late derate, to leave room for
+placement's wires, made the result worse (-165 ps placed), because
+synthesis then relaxed the whole clock, and it was not kept.
+
 What was not checked
 --------------------
 
 Clock trees, hold repair, routing and parasitics follow later stages, so
 the hold figure above is from ideal clocks. The macros have typical views
 only, so every path into or out of them is an estimate. The partition holds
-2.6 times the planned 24,000 cells, and the die was sized for that count;
-a smaller RTL will give a shorter die. The early sign-off run of the
-committed configuration needs ``designs/dcc_channel.json``, which did not
-exist yet; the run above used a stand-in outside the repository.
+2.2 times the planned 24,000 cells, and the die was sized for that count.
+Each run was made once, so the spread between runs of the same RTL is not
+measured here.
