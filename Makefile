@@ -109,7 +109,7 @@ test-scripts:
 
 ci-function:
 	scripts/listed.sh signoff_dcc_channel_function \
-	    signoff run signoff/dcc_channel.toml --only lock,design,bench -j 8 --out build/signoff/ci_dcc_channel
+	    signoff run signoff/dcc_channel.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_dcc_channel
 	scripts/listed.sh signoff_dcc_top_function \
 	    signoff run signoff/dcc_top.toml --only lock,design,bench -j 8 --out build/signoff/ci_dcc_top
 
@@ -117,7 +117,9 @@ ci-channel: place
 	scripts/listed.sh floorplan_dcc_channel $(MAKE) --no-print-directory check-floorplan
 	scripts/listed.sh floorplan_check_cases $(MAKE) --no-print-directory test-check-floorplan
 	scripts/listed.sh placed_timing_dcc_channel scripts/placed_slack.sh $(CHANNEL)/place_timing.rpt -47
+	scripts/listed.sh slvt_share_dcc_channel scripts/slvt_share.sh $(CHANNEL)/place.def 28
 	scripts/listed.sh equivalence_dcc_channel $(MAKE) --no-print-directory equiv
+	scripts/listed.sh equivalence_check_cases $(MAKE) --no-print-directory test-equiv
 	scripts/listed.sh early_dcc_channel $(MAKE) --no-print-directory early
 
 ci-top: top-synth top-abstract

@@ -25,6 +25,11 @@ expect fail scripts/placed_slack.sh tests/cases/placed_slack/missed.rpt -47
 expect fail scripts/placed_slack.sh tests/cases/placed_slack/no_wns.rpt -47
 expect pass scripts/placed_slack.sh tests/cases/placed_slack/met.rpt -47
 
+# SLVT share against its limit
+expect fail scripts/slvt_share.sh tests/cases/slvt_share/mostly_slvt.def 28
+expect fail scripts/slvt_share.sh tests/cases/slvt_share/no_cells.def 28
+expect pass scripts/slvt_share.sh tests/cases/slvt_share/within.def 28
+
 # Pending list: an unlisted failure fails, a listed pass fails
 expect fail scripts/listed.sh no_such_key false
 expect pass scripts/listed.sh no_such_key true
