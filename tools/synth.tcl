@@ -36,6 +36,11 @@ set_keep_hierarchy -all -min_size 200 -in_place
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Port budgets count from the mean clock arrival at the port registers, so
+# ports lose no clock latency; paths between registers keep a tenth of the
+# period for the wires and buffers that placement adds
+set_layout_estimate -figures {skew_in 0 skew_out 0 derate 0.1}
+
 # Build and report
 synthesize -stages $out/stages
 report_results
