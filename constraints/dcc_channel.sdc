@@ -39,6 +39,10 @@ if {$dcc_mode eq "func"} {
     # timed as a crossing.
     set_input_delay -clock core_clk 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
+    # scan_en changes only in shift, where the 10 ns period less the 3 ns
+    # budget leaves it 7 ns; it crosses the whole block and must not be
+    # repaired to one core cycle.
+    set_max_delay 7000 -from [get_ports scan_en]
 }
 
 # Port drivers and loads
