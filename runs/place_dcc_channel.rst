@@ -108,6 +108,23 @@ A trial that mapped synthesis against a 15% late derate, to leave room for
 placement's wires, made the result worse (-165 ps placed), because
 synthesis then relaxed the whole clock, and it was not kept.
 
+Fourth run
+----------
+
+The third run's worst paths were port handshakes. Synthesis named the
+latest path as the core reset synchronizer to ``axi_awready``, since every
+ready was gated by the reset that drives all 17,000 registers, and it then
+traded the whole clock's slack for area: two runs on the way missed by 143
+and 74 ps in the decompressor and ``u_axi.u_aw.ready``. The port gates now
+take a reset synchronizer of their own, each skid buffer's ready is its
+registered allowance with a free spare, and synthesis is told that port
+budgets lose no clock latency and that paths between registers keep a
+tenth of the period for placement. At commit f57b85b the partition places
+at -33.2 ps worst and -133.3 ps total (``axi_arready``, whose register sits
+away from its pin), with 54,323 synthesized cells, 57.0% utilization and
+5.9% SLVT cells. The picture ``dcc_channel_place.png`` is of this run, made
+by ``make picture``.
+
 What was not checked
 --------------------
 

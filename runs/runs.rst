@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run of a level's flow. Slack is setup slack at SS in func
+mode (ideal clocks before the clock tree), hold is the worst hold slack at
+SS, and area is the placed cell area with the macros. Overflow is the global
+router's, where it was run. No run has reached detailed routing, so there
+is no DRC count yet. Each run that decided something has its record.
+
+===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
+Level        Commit       Stage      WNS (ps)    TNS (ps)    Hold    Overflow     DRC    Area (um2)  Record
+===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
+dcc_channel  0a19d44      placement  -225        -133,200    +20     not run      none   see record  ``place_dcc_channel``
+dcc_channel  24ef19b      placement  -263        -171,600    +18     not run      none   see record  ``place_dcc_channel``
+dcc_channel  8fbdced      placement  -100        -6,046      not     not run      none   not kept    ``place_dcc_channel``
+                                                             kept
+dcc_channel  c9d2b67      placement  -13.6       -40.4       +16.8   not run      none   14,976      ``place_dcc_channel``
+dcc_channel  f57b85b      placement  -33.2       -133.3      +20.6   not run      none   15,080      this table
+dcc_top      83b703e      placement  -1,746.7    -114,200    +9.8    23,086       none   not kept    ``place_dcc_top``
+dcc_top      f57b85b      placement  -57.9       -57.9       +10.1   15,449       none   218,013     ``place_dcc_top``
+===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
+
+The run at f57b85b follows three RTL and constraint changes after c9d2b67
+(a reset synchronizer of its own for the port handshakes, registered skid
+buffer readies, and a synthesis estimate that keeps a tenth of the period
+between registers). Runs in between, on the same road, moved between -143
+and -74 ps as synthesis traded the decompressor's slack for area; they were
+not kept.
