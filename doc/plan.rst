@@ -42,6 +42,10 @@ The units sum to about 29,500 cells. A buffer at each of the partition's
 1,900 ports and about 1,100 hold buffers on the SRAM inputs bring the
 placed count to about 32,000, above the requirements' estimate of 24,000.
 The first synthesis sets the figure, and ``runs/synthesis.rst`` records it.
+It gives 54,300 cells. ``COMPRESS_BYTES`` stays at 32: at 16 the compressor
+is about 1,200 cells smaller, which leaves the partition far above 24,000,
+while the write rate would fall to at most 250 lines per 1,000 cycles
+against the 240 required.
 
 Memories
 ~~~~~~~~
