@@ -79,7 +79,7 @@ equiv: $(CHANNEL)/place.done
 # Each equivalence job must fail on a netlist with one register input
 # inverted, here the register behind axi_arready
 test-equiv: equiv
-	$(call equivalence_fault,dcc_channel,core_clk ring_clk,u_axi.u_ar.ready)
+	$(call equivalence_fault,dcc_channel,core_clk ring_clk,u_axi.u_ar.allowed)
 
 # Constraints and taps of the placed partition
 early: $(CHANNEL)/place.done
