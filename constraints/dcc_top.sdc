@@ -115,23 +115,18 @@ set_output_delay {*}$ring_ports -max $scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_ports -min 0 [get_ports {scan_out[8]}]
 
 if {$dcc_mode ne "shift"} {
-    # Outside shift the chain ends carry nothing that is captured, and their
-    # 3000 ps budget is for the 10 ns shift clock. Drop only their setup
-    # check, so that hold on the chain ends is still repaired.
+    # Outside shift the chain heads carry nothing that is captured, and
+    # their 3000 ps budget is for the 10 ns shift clock. Drop only their
+    # setup check, so that hold on them is still repaired. The top's own
+    # chain tails are not stitched yet, so scan_out holds constants and
+    # carries no path to except.
     set_false_path -setup -from [get_ports scan_in*]
-    set_false_path -setup -to [get_ports scan_out*]
 }
 
 # Crossings between core_clk and ring_clk
-# The clocks are asynchronous and every crossing passes a synchronizer or a
-# request and acknowledge handshake. Bound each crossing by the shorter
-# period (943 ps), which keeps the synchronizer's settling time and the
-# handshake's data skew below one core cycle, without clock latency.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# No hold relation exists between asynchronous clocks.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# The top's own logic has none: the ring node at the top holds no core
+# settings, and each partition bounds its own crossings in its constraints
+# and timing views.
 
 # Resets
 # Both reset ports are asynchronous. They reach the clear pins of the reset
