@@ -160,8 +160,8 @@ Findings
 The models, written exactly as the specification reads, failed in seven
 ways. Each counterexample below is the shortest that rumur found with one
 thread, and A stands for the even line of tag 0, A' for its odd partner and
-C for the even line of tag 1. Each fix is in the models and must be taken
-into ``doc/interface.rst``.
+C for the even line of tag 1. Each fix is in the models and
+in ``doc/interface.rst``.
 
 **A read that waited for a lock reads the block without searching again.**
 A (v1) is placed dirty. The placement of A' (RAW) locks the block, and a
