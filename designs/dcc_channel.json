@@ -73,7 +73,7 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=handshake",
+      "+test=handshake +verilator+rand+reset+2 +verilator+seed+5",
       "+test=sweep",
       "+test=random +seed=7",
       "+test=collisions"
