@@ -47,6 +47,11 @@ was widened so that the block stays at 3:1. The top's global route still
 overflows in the north and south channels (15,449 tracks), which is the
 main open item of the layout.
 
+The partition's bench catches 29 of 30 drawn mutants and 18 of 20 in control
+logic; the top's catches 22 of 30, below the bar of 26, which is listed
+(`runs/mutants.rst`). The protocol models, the equivalence of the placed
+partition with the RTL and the early sign-off of both levels pass.
+
 ## Documents
 
 - `doc/plan.rst`: the plan, with units, pipeline, floorplan, clocks, power and budgets.
