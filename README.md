@@ -69,7 +69,7 @@ the synthesis, layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench and mutant checks at both levels (about 20 minutes of the run, most of it the top's mutants); the partition through placement with its floorplan, slack, SLVT, equivalence and early checks; and the top's early check on its synthesized netlist. Each check that fails must be listed in `signoff/pending` |
+| `make ci` | The test command: sign-off's lock, design, bench and mutant checks at both levels (the whole run took 27 minutes in a fresh clone, 17 of them the top's mutants); the partition through placement with its floorplan, slack, SLVT, equivalence and early checks; and the top's early check on its synthesized netlist. Each check that fails must be listed in `signoff/pending` |
 | `make place` | Synthesis, floorplan and placement of the partition |
 | `make model` | The protocol models (needs the Debian package `rumur`; outside CI) |
 | `make top-place top-timing top-route` | The top through placement, its timing at SS and FF and its congestion |
