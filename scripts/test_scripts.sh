@@ -30,6 +30,59 @@ expect fail scripts/slvt_share.sh tests/cases/slvt_share/mostly_slvt.def 28
 expect fail scripts/slvt_share.sh tests/cases/slvt_share/no_cells.def 28
 expect pass scripts/slvt_share.sh tests/cases/slvt_share/within.def 28
 
+# Shares of hold buffers and SLVT cells, and the partition's utilization
+platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+shares=tests/cases/cell_shares
+expect pass python3 scripts/cell_shares.py "$platform" $shares/partition.def $shares/top.def
+expect fail python3 scripts/cell_shares.py "$platform" $shares/many_hold.def $shares/top.def
+expect fail python3 scripts/cell_shares.py "$platform" $shares/mostly_slvt.def $shares/top.def
+expect fail python3 scripts/cell_shares.py "$platform" $shares/sparse.def $shares/top.def
+expect fail python3 scripts/cell_shares.py "$platform" $shares/unknown_master.def $shares/top.def
+expect fail python3 scripts/cell_shares.py "$platform" $shares/partition.def $shares/seven_copies.def
+expect fail python3 scripts/cell_shares.py "$platform" $shares/partition.def $shares/no_such.def
+
+# IR drop of both levels added per rail
+drops=tests/cases/ir_drop_sum
+expect pass python3 scripts/ir_drop_sum.py $drops/partition.json $drops/top.json
+expect fail python3 scripts/ir_drop_sum.py $drops/partition.json $drops/top_high.json
+expect fail python3 scripts/ir_drop_sum.py $drops/partition.json $drops/top_no_ir.json
+expect fail python3 scripts/ir_drop_sum.py $drops/partition.json $drops/top_no_vss.json
+expect fail python3 scripts/ir_drop_sum.py $drops/partition.json $drops/top_unmeasured.json
+expect fail python3 scripts/ir_drop_sum.py $drops/partition.json $drops/no_such.json
+
+# Flat timing and clock report on a small block of eight partitions, with
+# lumped parasitics written for the run. The timer comes from the make
+# include of the checks (CHECK_SESSION).
+if [ -z "${CHECK_SESSION:-}" ]; then
+    echo "case WRONG: CHECK_SESSION is not set, so the flat cases cannot run (use make test-scripts)"
+    failed=$((failed + 1))
+fi
+flat=tests/cases/flat_timing
+work=$(mktemp -d)
+python3 $flat/lumped_spef.py $flat/channel.v dcc_channel "$work/channel.spef"
+python3 $flat/lumped_spef.py $flat/top.v dcc_top "$work/top.spef"
+python3 $flat/lumped_spef.py tests/cases/flat_clock/late_sink.v dcc_top "$work/late_sink.spef"
+awk '/^\*D_NET clk_top /{skip = 1} !skip {print} /^\*END/{skip = 0}' "$work/top.spef" > "$work/top_partial.spef"
+
+# Run one flat check: script, top netlist, top parasitics, then settings
+flat_check() {
+    local script=$1 netlist=$2 parasitics=$3
+    shift 3
+    env PLATFORM_DIR="$platform" FLAT_CORNER=slow FLAT_MODE=func FLAT_TOP_NETLIST="$netlist" \
+        FLAT_CHANNEL_NETLIST=$flat/channel.v FLAT_TOP_SPEF="$parasitics" FLAT_CHANNEL_SPEF="$work/channel.spef" \
+        FLAT_SDC=$flat/clocks.sdc FLAT_REPORT_DIR="$work/reports" "$@" ${CHECK_SESSION:-false} scripts/$script.tcl
+}
+expect pass flat_check flat_timing $flat/top.v "$work/top.spef"
+expect pass flat_check flat_timing $flat/top.v "$work/top.spef" FLAT_CORNER=fast
+expect fail flat_check flat_timing tests/cases/flat_clock/late_sink.v "$work/late_sink.spef"
+expect fail flat_check flat_timing $flat/top.v "$work/no_such.spef"
+expect fail flat_check flat_timing $flat/top.v "$work/top_partial.spef"
+expect fail flat_check flat_timing $flat/top.v "$work/top.spef" FLAT_ESTIMATED=1
+expect pass flat_check flat_clock $flat/top.v "$work/top.spef"
+expect fail flat_check flat_clock tests/cases/flat_clock/late_sink.v "$work/late_sink.spef"
+expect fail flat_check flat_clock $flat/top.v "$work/top.spef" FLAT_ESTIMATED=1
+rm -rf "$work"
+
 # Pending list: an unlisted failure fails, a listed pass fails
 expect fail scripts/listed.sh no_such_key false
 expect pass scripts/listed.sh no_such_key true
