@@ -51,10 +51,13 @@ expect fail python3 scripts/ir_drop_sum.py $drops/partition.json $drops/top_unme
 expect fail python3 scripts/ir_drop_sum.py $drops/partition.json $drops/no_such.json
 
 # Flat timing and clock report on a small block of eight partitions, with
-# lumped parasitics written for the run. The timer comes from the make
-# include of the checks (CHECK_SESSION).
+# lumped parasitics written for the run. The timer session is the one that
+# the make include of the checks gives (CHECK_SESSION).
 if [ -z "${CHECK_SESSION:-}" ]; then
-    echo "case WRONG: CHECK_SESSION is not set, so the flat cases cannot run (use make test-scripts)"
+    CHECK_SESSION=$(printf 'session:\n\t@echo $(CHECK_SESSION)\n' | make --no-print-directory -s -f tools/checks.mk -f - session)
+fi
+if [ -z "${CHECK_SESSION:-}" ]; then
+    echo "case WRONG: no timer session in tools/checks.mk, so the flat cases cannot run"
     failed=$((failed + 1))
 fi
 flat=tests/cases/flat_timing
