@@ -236,6 +236,9 @@ def read_netlists(paths):
     modules = {}
     for path in paths:
         started = time.time()
+        if not os.path.isfile(path):
+            print(f"FAIL: no netlist {path}")
+            sys.exit(1)
         with open(path) as stream:
             tokens = tokens_of(stream.read())
         for name, module in Parser(tokens).modules().items():

@@ -86,6 +86,10 @@ expect fail flat_check flat_clock tests/cases/flat_clock/late_sink.v "$work/late
 expect fail flat_check flat_clock $flat/top.v "$work/top.spef" FLAT_ESTIMATED=1
 rm -rf "$work"
 
+# Gate-level simulations without their netlist
+expect fail scripts/scan_shift.py build/gatesim/no_netlist.v --top dcc_channel --work build/gatesim/no_netlist
+expect fail scripts/reset_x.py build/gatesim/no_netlist.v --top dcc_channel --work build/gatesim/no_netlist
+
 # Pending list: an unlisted failure fails, a listed pass fails
 expect fail scripts/listed.sh no_such_key false
 expect pass scripts/listed.sh no_such_key true
