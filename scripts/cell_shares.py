@@ -181,20 +181,20 @@ def main():
         fail(f"the top holds {top['partition']} copies of {name}, not {COPIES}")
     print(f"cell shares: fill, tap and decap cells left out (partition {partition['fill']} fill, "
           f"{partition['tap']} tap, {partition['decap']} decap; top {top['fill']} fill, {top['tap']} tap, {top['decap']} decap)")
-    # The targets bind the whole block, so each level's own shares are
-    # printed for guidance and only the flat ones are judged
+    # Judge only the flat shares, because the targets bind the whole block.
+    # Each level's own shares are printed as a guide.
     show(name, partition)
     show(top["design"], top)
     flat = {key: COPIES * partition[key] + top[key] for key in ("cells", "area", "hold", "hold_area", "slvt")}
     passed = show(f"flat ({COPIES} x {name} and {top['design']})", flat)
 
-    # No hold buffer at all means a layout before hold repair, or buffers
-    # under other names, and never a pass
+    # Fail a partition without hold buffers, which has had no hold repair or
+    # names them otherwise
     if partition["hold"] == 0:
         print(f"cell shares: no hold buffers (holdN) in {args.partition_def}, so the layout has had no hold repair")
         passed = False
 
-    # Utilization of the partition by cells, taps and macros
+    # Judge the partition's utilization by cells, taps and macros
     if not partition["core"]:
         fail(f"{args.partition_def} has no rows")
     used = partition["area"] + partition["tap_area"] + partition["macro_area"]

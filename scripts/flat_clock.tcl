@@ -9,7 +9,7 @@ set report [open $report_dir/clock_$flat_corner.rpt w]
 set sinks_file [open $report_dir/clock_${flat_corner}_sinks.tsv w]
 puts $sinks_file "pin\tlevel\tkind\tarrival_ps"
 
-# Targets and the clock plan's budgets, in ps
+# Set the targets and the clock plan's budgets, in ps
 set insertion_target 595.0
 set skew_target 100.0
 set pin_budget 330.0
@@ -30,8 +30,8 @@ proc level_of {name} {
     return top
 }
 
-# Arrival of a rising clock edge midway between early and late, as
-# sign-off measures latency; a pin that the clock does not reach fails
+# Take a rising edge's arrival midway between early and late, as sign-off
+# measures latency. A pin that the clock does not reach gives no arrival.
 proc arrival {pin} {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
@@ -105,8 +105,8 @@ if {![llength [dict get $flops top]]} {
     set failed 1
 }
 
-# Arrival at each partition's clock pin, taken at the nearest cell input
-# inside the partition, since a hierarchical pin has no timing node
+# Take each partition's clock pin arrival at the nearest cell input inside
+# it, because a hierarchical pin has no timing node
 foreach level $partitions {
     set times {}
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet $level/core_clk] -filter "direction == input"] {
@@ -125,7 +125,7 @@ foreach level $partitions {
     dict set pin_arrival $level [tcl::mathfunc::min {*}$times]
 }
 
-# Insertion and skew over every core flop and SRAM clock pin
+# Measure insertion and skew over every core flop and SRAM clock pin
 set all {}
 foreach level $levels {
     lappend all {*}[dict get $flops $level] {*}[dict get $macros $level]
@@ -142,7 +142,7 @@ if {$insertion > $insertion_target || $skew > $skew_target} {
     set failed 1
 }
 
-# Spread per partition and each SRAM pin's lead on its partition's flops
+# Report each partition's spread and its SRAM pins' lead on its flops
 set sink_means {}
 foreach level $partitions {
     set own [dict get $flops $level]
@@ -173,7 +173,7 @@ if {[llength $top_flops] && [llength $sink_means]} {
         $label [tcl::mathfunc::min {*}$top_flops] [tcl::mathfunc::max {*}$top_flops] [spread $top_flops] $top_offset]
 }
 
-# The clock plan's budgets, reported beside the targets
+# Report the clock plan's budgets beside the targets
 set pins [dict values $pin_arrival]
 set worst_pin [tcl::mathfunc::max {*}$pins]
 say [format "flat clock budget %s: block pin to partition pins %.1f to %.1f ps (at most %.0f, %s), spread %.1f ps (at most %.0f, %s)" \
@@ -191,7 +191,7 @@ if {[info exists top_offset]} {
         $label [expr {abs($top_offset)}] $top_window [within [expr {abs($top_offset)}] $top_window]]
 }
 
-# Judge the targets; the budgets only guide the tree
+# Judge the targets alone, since the budgets only guide the tree
 if {$flat_estimated} {
     say "flat clock $label: ESTIMATE, not judged"
     close $report

@@ -18,7 +18,7 @@ proc level_of {name} {
     return top
 }
 
-# Worst slack, total negative slack and failing endpoints per check
+# Report worst slack, total negative slack and failing endpoints
 foreach {side check} {max setup min hold} {
     set worst [sta::worst_slack_cmd $side]
     if {abs($worst) > 1e-6} {
@@ -41,7 +41,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -digits 1 > $report_dir/${flat_mode}_${flat_corner}_hold.rpt
 
-# Worst paths through a partition's data ports
+# List the worst paths through the partitions' data ports
 set boundary [get_pins -quiet -filter "name != core_clk && name != ring_clk" u_ch*/*]
 puts "flat $label: [llength $boundary] partition data pins"
 if {![llength $boundary]} {
