@@ -107,7 +107,7 @@ def count(path, masters, partition):
     """Counts and areas of one level."""
     design, units, rows, components = read_def(path)
     totals = {"cells": 0, "area": 0.0, "hold": 0, "hold_area": 0.0, "slvt": 0,
-              "fill": 0, "tap": 0, "decap": 0, "macro": 0, "macro_area": 0.0, "tap_area": 0.0, "partition": 0}
+              "delay_cells": 0, "fill": 0, "tap": 0, "decap": 0, "macro": 0, "macro_area": 0.0, "tap_area": 0.0, "partition": 0}
     unknown = set()
     for name, master in components:
         entry = masters.get(master)
@@ -138,6 +138,8 @@ def count(path, masters, partition):
         if HOLD_NAME.search(name.replace("\\", "")):
             totals["hold"] += 1
             totals["hold_area"] += entry["area"]
+        elif master.startswith("HB"):
+            totals["delay_cells"] += 1
     if unknown:
         fail(f"{path}: masters in no LEF file: {', '.join(sorted(unknown)[:5])}")
     if totals["cells"] == 0:
@@ -187,6 +189,7 @@ def main():
     show(top["design"], top)
     flat = {key: COPIES * partition[key] + top[key] for key in ("cells", "area", "hold", "hold_area", "slvt")}
     passed = show(f"flat ({COPIES} x {name} and {top['design']})", flat)
+    print(f"cell shares: delay cells (HB) not named as hold buffers: partition {partition['delay_cells']}, top {top['delay_cells']}")
 
     # Fail a partition without hold buffers, which has had no hold repair or
     # names them otherwise
