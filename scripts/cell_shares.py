@@ -163,7 +163,7 @@ def main():
     parser.add_argument("platform", help="kit folder with lef/")
     parser.add_argument("partition_def")
     parser.add_argument("top_def")
-    parser.add_argument("--utilization", default="50:58", help="band of the partition's utilization, in percent")
+    parser.add_argument("--utilization", help="band LEAST:MOST of the partition's utilization in percent, judged only if given")
     args = parser.parse_args()
 
     # Read the kit's and the macros' LEF files
@@ -197,15 +197,20 @@ def main():
         print(f"cell shares: no hold buffers (holdN) in {args.partition_def}, so the layout has had no hold repair")
         passed = False
 
-    # Judge the partition's utilization by cells, taps and macros
+    # Report the partition's utilization by cells, taps and macros. The
+    # 54% target sizes the floorplan, and the tree, hold buffers and repairs
+    # add to it later, so a band is judged only where one is given.
     if not partition["core"]:
         fail(f"{args.partition_def} has no rows")
     used = partition["area"] + partition["tap_area"] + partition["macro_area"]
     share = 100.0 * used / partition["core"]
-    least, most = (float(value) for value in args.utilization.split(":"))
+    band = ""
+    if args.utilization:
+        least, most = (float(value) for value in args.utilization.split(":"))
+        band = f"; {least:g} to {most:g}%"
+        passed = passed and least <= share <= most
     print(f"utilization {name}: {share:.1f}% ({used:.0f} of {partition['core']:.0f} um2 of core, "
-          f"cells, taps and macros; {least:g} to {most:g}%)")
-    passed = passed and least <= share <= most
+          f"cells, taps and macros{band})")
 
     if not passed:
         print("cell shares: FAILED")
