@@ -30,14 +30,16 @@ orfs_results = build/$(1)/orfs/results/asap7/$(1)/base
 orfs_logs = build/$(1)/orfs/logs/asap7/$(1)/base
 orfs_reports = build/$(1)/orfs/reports/asap7/$(1)/base
 
-# $(call layout_floorplan,level,netlist,sdc): netlist to power grid
+# $(call layout_floorplan,level,netlist,sdc): netlist to power grid. The
+# macros' one Liberty view is read at both corners, which is reported as
+# STA-1140 and is expected.
 define layout_floorplan
 	@mkdir -p $(call orfs_results,$(1))
 	cp $(2) $(call orfs_results,$(1))/1_2_yosys.v
 	cp $(3) $(call orfs_results,$(1))/1_2_yosys.sdc
 	$(call orfs,$(1)) do-1_synth do-floorplan > build/$(1)/floorplan.log 2>&1 \
 	    || (tail -40 build/$(1)/floorplan.log; false)
-	@! grep -E "^\[(WARNING|ERROR) (STA|ORD)-" $(call orfs_logs,$(1))/1_synth.log \
+	@! grep -E "^\[(WARNING|ERROR) (STA|ORD)-" $(call orfs_logs,$(1))/1_synth.log | grep -v "STA-1140" \
 	    || (echo "constraints name objects that do not exist"; false)
 	@grep -E "^(Macro |Scan swap: [0-9])" build/$(1)/floorplan.log
 endef
@@ -104,3 +106,10 @@ define equivalence_fault
 endef
 comma := ,
 space := $(subst x, ,x)
+
+# $(call layout_stage,level,name,targets): later stages of the flow, each
+# from the database that the stage before it saved
+define layout_stage
+	$(call orfs,$(1)) $(3) > build/$(1)/$(2).log 2>&1 \
+	    || (tail -40 build/$(1)/$(2).log; false)
+endef
