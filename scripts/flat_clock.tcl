@@ -62,7 +62,7 @@ foreach level $levels {
     dict set macros $level {}
 }
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    set ref [get_property [get_property $pin instance] ref_name]
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match fake* $ref]} {
         continue
     }

@@ -59,7 +59,14 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 read_verilog $channel_netlist
 read_verilog $top_netlist
 link_design dcc_top
-set partitions [lsort [lmap cell [get_cells -filter "ref_name == dcc_channel" *] {get_full_name $cell}]]
+set partitions {}
+foreach cell [get_cells -filter "ref_name =~ dcc_channel*" *] {
+    set name [get_full_name $cell]
+    if {[string first / $name] < 0} {
+        lappend partitions $name
+    }
+}
+set partitions [lsort -unique $partitions]
 if {[llength $partitions] != 8} {
     puts "flat: the top holds [llength $partitions] partitions, not 8"
     exit 2
@@ -139,15 +146,15 @@ foreach line [split $annotation "\n"] {
         continue
     }
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
         incr unannotated
         puts "flat: cannot find $name, which the parasitics report names"
         continue
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
         incr unannotated
         if {$unannotated <= 5} {
