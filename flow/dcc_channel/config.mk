@@ -42,7 +42,9 @@ export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
+# Two tracks between pins: on every track, neighbouring pins at the north
+# edge were shorted by the router's access vias
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks -corner_avoidance 0
 
 # Placement
 export PLACE_DENSITY = 0.62
@@ -51,3 +53,29 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_strips.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+
+# Corners: repair at the slow and fast corners, macros' typical views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree. Timing repair runs in the post-tree hook, after the
+# constraints are read again against the built tree, since the port
+# budgets count from the mean clock arrival at the port registers.
+export DCC_SDC = $(PROJECT_DIR)/constraints/dcc_channel.sdc
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+# The first tree had 1,177 leaf buffers of 15 flops or so and 8 to 10
+# levels, 261 to 289 ps at SS: larger leaf clusters save a level
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 40
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_before.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_after.tcl
+# Flat timing of the block inside the top reads hold 4 to 6 ps worse than
+# the block alone
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing and GDS: the macros' GDS cells are empty
+export GDS_ALLOW_EMPTY = fake.*
+export SKIP_REPORT_METRICS = 1

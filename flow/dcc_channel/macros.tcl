@@ -39,13 +39,18 @@ set staging [macros_of $block fakeram7_64x256]
 set victims [macros_of $block fakeregfile_128x64]
 puts "Macros: [llength $staging] staging, [llength $victims] victim"
 
-# Stack the staging macros flush with the north-west corner of the die, pins facing east
+# Stack the staging macros flush with the north-west corner of the die,
+# pins facing east. Ten M4 tracks part them, since the wires to pins at
+# the end of one macro break the spacing to the other where they abut.
 set y $die_top
+set macro_gap 0.48
 foreach inst $staging {
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
     set y [expr {$y - $height}]
     place_at $inst $die_left $y MY $dbu
+    set y [expr {$y - $macro_gap}]
 }
+set y [expr {$y + $macro_gap}]
 set staging_bottom $y
 set staging_right [expr {$die_left + [[[lindex $staging 0] getMaster] getWidth] / double($dbu)}]
 
@@ -59,6 +64,37 @@ foreach inst $victims {
 }
 set victim_top $y
 set victim_left [expr {$die_right - [[[lindex $victims 0] getMaster] getWidth] / double($dbu)}]
+
+# Move each macro down onto the M4 track grid, so that its M4 pins lie
+# on tracks and the router can reach them
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+foreach inst [concat $staging $victims] {
+    set pin_y ""
+    foreach iterm [$inst getITerms] {
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {$pin_y eq "" && [[$geometry getTechLayer] getName] eq "M4"} {
+                    set box [$iterm getBBox]
+                    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+            }
+        }
+    }
+    set track [lindex $m4_tracks 0]
+    foreach y $m4_tracks {
+        if {$y <= $pin_y} {
+            set track $y
+        }
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - ($pin_y - $track)}]
+    $inst setPlacementStatus FIRM
+    if {$pin_y != $track} {
+        puts [format "Macro %s moved down %.3f um onto the M4 tracks" [$inst getName] \
+            [expr {($pin_y - $track) / double($dbu)}]]
+    }
+}
 
 # Give each macro a halo
 foreach inst [concat $staging $victims] {
