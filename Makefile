@@ -2,15 +2,17 @@
 
 # Tools and their settings stand in tools/flow.mk
 include tools/flow.mk
+include tools/sim.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place model check-floorplan test-check-floorplan \
+.PHONY: all synth floorplan place cts route final model check-floorplan test-check-floorplan \
         synthesis-table equiv test-equiv early picture signoff FORCE
 
 all: place
 
 RTL := $(sort $(wildcard rtl/*.sv))
 CHANNEL := build/dcc_channel
+TOP := build/dcc_top
 CHANNEL_RESULTS := $(call orfs_results,dcc_channel)
 
 # Rewrite a stamp only when the content of its inputs or settings changes,
@@ -63,6 +65,41 @@ $(CHANNEL)/place.done: $(CHANNEL)/place.sha
 	cp $(call orfs_reports,dcc_channel)/3_place_timing.rpt $(CHANNEL)/place_timing.rpt
 	touch $@
 
+# Clock tree, with the macro clock pins hung on the register tree, and
+# timing repair at both corners
+CHANNEL_CTS := flow/dcc_channel/cts_before.tcl flow/dcc_channel/scan_reorder.tcl flow/dcc_channel/cts_after.tcl
+cts: $(CHANNEL)/cts.done
+
+$(CHANNEL)/cts.sha: $(CHANNEL)/place.done FORCE
+	@$(call stamp,$@,$(CHANNEL)/place.sha $(CHANNEL_CTS),)
+
+$(CHANNEL)/cts.done: $(CHANNEL)/cts.sha
+	$(call layout_stage,dcc_channel,cts,do-cts)
+	@grep -E "^(Core flops|Macro clock |worst slack)" build/dcc_channel/cts.log
+	touch $@
+
+# Global and detailed routing, fill cells
+route: $(CHANNEL)/route.done
+
+$(CHANNEL)/route.sha: $(CHANNEL)/cts.done FORCE
+	@$(call stamp,$@,$(CHANNEL)/cts.sha,)
+
+$(CHANNEL)/route.done: $(CHANNEL)/route.sha
+	$(call layout_stage,dcc_channel,route,do-route)
+	touch $@
+
+# Final database, netlist, DEF and GDS
+final: $(CHANNEL)/final.done
+
+$(CHANNEL)/final.done: $(CHANNEL)/route.done
+	$(call layout_stage,dcc_channel,final,do-final do-gds)
+	@mkdir -p $(CHANNEL)/final
+	cp $(CHANNEL_RESULTS)/6_final.def $(CHANNEL)/final/dcc_channel.def
+	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL)/final/dcc_channel.gds
+	cp $(CHANNEL_RESULTS)/6_final.v $(CHANNEL)/final/dcc_channel.v
+	cp $(CHANNEL_RESULTS)/6_final.spef $(CHANNEL)/final/dcc_channel.spef
+	touch $@
+
 # Floorplan and scan targets on the placed partition
 check-floorplan: $(CHANNEL)/place.done
 	CHECK_LEVEL=dcc_channel CHECK_DEF=$(CHANNEL)/place.def CHECK_CONFIG=flow/dcc_channel/config.mk \
@@ -89,6 +126,31 @@ early: $(CHANNEL)/place.done
 picture: $(CHANNEL)/place.done
 	PICTURE_DEF=$(CHANNEL)/place.def PICTURE_FILE=$(CHANNEL)/place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/picture.tcl
+
+# Gate-level simulations of the final netlists: a scan shift through every
+# chain, and the control outputs after reset from an unknown state. The
+# bad-input cases break one chain or one output's reset.
+.PHONY: scan-shift-channel scan-shift-top reset-x-channel reset-x-top test-scan-shift test-reset-x
+CHANNEL_NETLIST := $(CHANNEL)/final/dcc_channel.v
+TOP_NETLIST := $(TOP)/final/dcc_top.v
+
+scan-shift-channel: $(CHANNEL)/final.done
+	GATESIM="$(GATESIM)" scripts/scan_shift.py $(CHANNEL_NETLIST) --top dcc_channel --work build/gatesim/scan_shift_dcc_channel
+
+scan-shift-top: $(TOP)/final.done
+	GATESIM="$(GATESIM)" scripts/scan_shift.py $(TOP_NETLIST) $(CHANNEL_NETLIST) --top dcc_top --work build/gatesim/scan_shift_dcc_top
+
+test-scan-shift: $(CHANNEL)/final.done
+	GATESIM="$(GATESIM)" scripts/test_scan_shift.sh dcc_channel $(CHANNEL_NETLIST)
+
+reset-x-channel: $(CHANNEL)/final.done
+	GATESIM="$(GATESIM)" scripts/reset_x.py $(CHANNEL_NETLIST) --top dcc_channel --work build/gatesim/reset_x_dcc_channel
+
+reset-x-top: $(TOP)/final.done
+	GATESIM="$(GATESIM)" scripts/reset_x.py $(TOP_NETLIST) $(CHANNEL_NETLIST) --top dcc_top --work build/gatesim/reset_x_dcc_top
+
+test-reset-x: $(CHANNEL)/final.done
+	GATESIM="$(GATESIM)" scripts/test_reset_x.sh dcc_channel $(CHANNEL_NETLIST)
 
 # Protocol models
 model:
