@@ -75,7 +75,10 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=sweep",
+      "+test=collisions",
+      "+test=errors"
     ]
   },
   "spec": "doc/interface.rst",
