@@ -63,3 +63,59 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement and again after the clock tree"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch, open while its clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[7]", "axi_araddr[8]", "axi_araddr[9]", "axi_araddr[10]", "axi_araddr[11]", "axi_araddr[12]",
+         "axi_awaddr[7]", "axi_awaddr[8]", "axi_awaddr[9]", "axi_awaddr[10]", "axi_awaddr[11]", "axi_awaddr[12]",
+         "hbm_rx_last"]
+reason = "address bits 12 to 7 select the channel in the NoC and are rebuilt from CHSEL; the partition counts the beats of a block and does not check hbm_rx_last"
+
+# Crossings between core_clk and ring_clk, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.g_settings.copy_idle", "u_ring_node.g_settings.copy_request", "u_ring_node.g_settings.copy_wanted", "u_ring_node.g_settings.status_idle", "u_ring_node.g_settings.status_request"]
+reason = "request and acknowledge of the four-phase handshakes that copy settings to the core and status to the ring, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_settings.copy_data"]
+to = ["u_ring_node.cfg_chsel", "u_ring_node.cfg_enable", "u_ring_node.cfg_sweep", "u_ring_node.cfg_sweep_last"]
+reason = "settings held stable in the ring domain while the synchronized copy request loads them into the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_settings.status_held"]
+to = ["u_ring_node.g_settings.core_status"]
+reason = "status held stable in the core domain while the synchronized status request loads it into the ring domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_port_reset.first_stage", "u_port_reset.second_stage"]
+reason = "the core reset is asserted asynchronously and released through two flops of each synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset.first_stage", "u_ring_reset.second_stage"]
+reason = "the ring reset is asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "assertion reaches every register of the domain at once through the synchronizers' clear, as the reset plan intends; release comes only from each synchronizer's second stage, so no register sees the raw release"

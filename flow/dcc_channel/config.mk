@@ -76,6 +76,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_after.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Repair to 80% of the slew and capacitance limits: the first routed run
+# left two pins 90 ps over the 320 ps slew limit once extracted
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Routing and GDS: the macros' GDS cells are empty
 export GDS_ALLOW_EMPTY = fake.*
 export SKIP_REPORT_METRICS = 1

@@ -76,7 +76,7 @@ foreach {inst_name pins} $macros {
     set box [[$inst findITerm [lindex $pins 0]] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set buffer [odb::dbInst_create $block $buffer_master macro_clock_$index]
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block macro_clock_$index]
@@ -144,6 +144,26 @@ dict for {inst_name entry} $buffers {
 
 # Repair setup and hold at both corners against the built tree
 repair_timing_helper
+
+# Put back a buffer at each input port where repair joined the port to
+# logic, and keep the port's net as it is from here on
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+            || [$bterm getName] in {core_clk ring_clk}} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set_dont_touch [$net getName]
+        continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffer_net
+    set_dont_touch [$net getName]
+    incr rebuffered
+}
+puts "Input ports buffered again: $rebuffered"
 detailed_placement
 check_placement
 estimate_parasitics -placement
