@@ -43,6 +43,11 @@ if {$dcc_mode eq "func"} {
     # budget leaves it 7 ns; it crosses the whole block and must not be
     # repaired to one core cycle.
     set_max_delay 7000 -from [get_ports scan_en]
+    # The chains leave each partition at its scan_out pins for the next
+    # partition or the top's own flops. Those paths capture only while
+    # scan_en is high, in shift at 10 ns, and the func and shift modes set
+    # scan_en by case analysis; here they get the same 7 ns as scan_en.
+    set_max_delay 7000 -through [get_pins {u_ch*/scan_out[*]}]
 }
 
 # Port drivers and loads
@@ -115,12 +120,11 @@ set_output_delay {*}$ring_ports -max $scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_ports -min 0 [get_ports {scan_out[8]}]
 
 if {$dcc_mode ne "shift"} {
-    # Outside shift the chain heads carry nothing that is captured, and
+    # Outside shift the chain ends carry nothing that is captured, and
     # their 3000 ps budget is for the 10 ns shift clock. Drop only their
-    # setup check, so that hold on them is still repaired. The top's own
-    # chain tails are not stitched yet, so scan_out holds constants and
-    # carries no path to except.
+    # setup check, so that hold on the chain ends is still repaired.
     set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
 }
 
 # Crossings between core_clk and ring_clk

@@ -1,14 +1,14 @@
 # Partition abstract and timing view
 
-# The placed partition, the corner (slow, fast or typical) and the output folder
-# come from the environment
+# The routed partition, its parasitics, the corner (slow, fast or typical)
+# and the output folder come from the environment
 set def_file $::env(ABSTRACT_DEF)
 set corner $::env(ABSTRACT_CORNER)
 set out $::env(ABSTRACT_DIR)
 set platform $::env(PLATFORM_DIR)
 file mkdir $out
 
-# Read the kit and the placed partition
+# Read the kit and the routed partition
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -36,10 +36,11 @@ puts [format "Partition %s: %.3f x %.3f um, %d ports" [$block getName] \
     [llength [$block getBTerms]]]
 
 # Write the abstract once, from the slow session. The partition owns M1 to
-# M6, so every layer that it uses is blocked over its whole area.
+# M6, so every layer that it uses is blocked over its whole area; the
+# pin windows are cut into that blockage afterwards.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/dcc_channel.lef
-    puts "Abstract: $out/dcc_channel.lef"
+    write_abstract_lef -bloat_occupied_layers $out/dcc_channel_blocked.lef
+    puts "Abstract: $out/dcc_channel_blocked.lef"
 }
 
 # Read the functional constraints without the port driver, which the view
@@ -53,10 +54,12 @@ set stream [open $sdc_file w]
 puts $stream "set dcc_mode func"
 puts $stream [join $kept \n]
 close $stream
+set ::clock_tree_built 1
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
-# Time the placed partition and write its view
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# Time the routed partition with its extracted parasitics, so that the
+# view carries the clock tree's latency, and write the view
+read_spef $::env(ABSTRACT_SPEF)
 write_timing_model -library_name dcc_channel_$corner $out/dcc_channel_$corner.lib
 puts "Timing view: $out/dcc_channel_$corner.lib"

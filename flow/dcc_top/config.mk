@@ -18,9 +18,11 @@ CHANNEL_VIEWS ?= $(PROJECT_DIR)/build/dcc_top/abstract
 export ADDITIONAL_LEFS = $(CHANNEL_VIEWS)/dcc_channel.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(CHANNEL_VIEWS)/dcc_channel_slow.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(CHANNEL_VIEWS)/dcc_channel_slow.lib $(MACRO_LIBS)
+export ADDITIONAL_GDS = $(CHANNEL_VIEWS)/dcc_channel.gds
+export GDS_ALLOW_EMPTY = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan. The die is eight partitions from their abstract, eight
@@ -57,5 +59,26 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+
+# Corners: repair at the slow and fast corners, each with the partition's
+# own view of that corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CHANNEL_VIEWS)/dcc_channel_slow.lib $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHANNEL_VIEWS)/dcc_channel_fast.lib $(MACRO_LIBS)
+
+# Clock trunk and trees. Timing repair runs in the post-tree hook, after
+# the constraints are read again against the built tree.
+export DCC_SDC = $(PROJECT_DIR)/constraints/dcc_top.sdc
+# The partition's clock-latency budget: mean clock arrival at its flops
+# from its clock pin at SS, which the top's own flops are delayed to match
+export CHANNEL_CLOCK_LATENCY = 298
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_after.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1

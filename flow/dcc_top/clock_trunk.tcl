@@ -1,0 +1,183 @@
+# Core clock trunk
+
+# The core clock enters at the middle of the west edge, climbs the west
+# channel to the north channel, and runs east to a balanced binary tree
+# whose four last nodes stand over the channels between partitions 0 and
+# 1, 2 and 3, 4 and 5, and 6 and 7. Each last node drives its two
+# partitions' clock pins, and a flop tap at the head of that channel, from
+# which the tree builder reaches the top's flops nearest to it. The flop
+# taps are delayed after the trees are built, to match the partitions'
+# own latency. Buffers are SLVT, no wire between two of them is longer
+# than 200 um, and the trunk's nets are routed at double width and
+# spacing.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set longest 200.0
+
+proc microns {value} {
+    upvar dbu dbu
+    expr {$value / double($dbu)}
+}
+
+# Partitions west to east, with the x of each one's core_clk pin
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dcc_channel"} {
+        regexp {(\d+)$} [$inst getName] -> index
+        lappend partitions [list $index $inst]
+    }
+}
+set partitions [lmap pair [lsort -integer -index 0 $partitions] {lindex $pair 1}]
+set pin_x {}
+foreach inst $partitions {
+    set box [[$inst findITerm core_clk] getBBox]
+    lappend pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+# Trunk height: the middle of the open strip along the north edge
+set trunk_y [expr {[microns [$die yMax]] - 2.16}]
+set west_x [expr {$::env(CHANNEL_WIDTH) / 2.0}]
+set entry_y [expr {[microns [$die yMax]] / 2.0}]
+
+# Node places: each node halfway between its two children
+set taps {}
+for {set k 0} {$k < 4} {incr k} {
+    lappend taps [expr {([lindex $pin_x [expr {2 * $k}]] + [lindex $pin_x [expr {2 * $k + 1}]]) / 2.0}]
+}
+set halves [list [expr {([lindex $taps 0] + [lindex $taps 1]) / 2.0}] \
+    [expr {([lindex $taps 2] + [lindex $taps 3]) / 2.0}]]
+set root_x [expr {([lindex $halves 0] + [lindex $halves 1]) / 2.0}]
+
+# One buffer of the trunk, driving a new net
+proc trunk_buffer {name x y input_net} {
+    upvar block block trunk_master trunk_master dbu dbu
+    set inst [odb::dbInst_create $block $trunk_master clock_trunk_$name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create $block clock_trunk_${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend ::trunk_nets [$net getName]
+    lappend ::trunk_insts [$inst getName]
+    return $net
+}
+
+# A straight run of repeaters from one point to another, the given number
+# of them equally spaced, then the buffer at the far end
+proc trunk_run {name from to count input_net} {
+    upvar block block trunk_master trunk_master dbu dbu
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set net $input_net
+    for {set i 1} {$i <= $count} {incr i} {
+        set share [expr {double($i) / ($count + 1)}]
+        set net [trunk_buffer ${name}_repeater$i [expr {$x1 + $share * ($x2 - $x1)}] \
+            [expr {$y1 + $share * ($y2 - $y1)}] $net]
+    }
+    trunk_buffer $name $x2 $y2 $net
+}
+
+# Repeaters that a run of this length needs
+proc repeaters {length} {
+    upvar longest longest
+    expr {max(0, int(ceil($length / $longest)) - 1)}
+}
+
+# Take every sink off the port's net
+set port_net [[$block findBTerm core_clk] getNet]
+set sinks [$port_net getITerms]
+foreach iterm $sinks {
+    $iterm disconnect
+}
+set ::trunk_nets {}
+set ::trunk_insts {}
+
+# Entry, climb and run east to the root
+set net [trunk_buffer entry $west_x $entry_y $port_net]
+set net [trunk_run corner [list $west_x $entry_y] [list $west_x $trunk_y] \
+    [repeaters [expr {$trunk_y - $entry_y}]] $net]
+set net [trunk_run root [list $west_x $trunk_y] [list $root_x $trunk_y] \
+    [repeaters [expr {$root_x - $west_x}]] $net]
+
+# Two halves and four last nodes, with equal repeater counts on each level
+set root_net $net
+set count [repeaters [expr {max($root_x - [lindex $halves 0], [lindex $halves 1] - $root_x)}]]
+set half_nets {}
+foreach side {0 1} {
+    lappend half_nets [trunk_run half$side [list $root_x $trunk_y] [list [lindex $halves $side] $trunk_y] $count $root_net]
+}
+set count [repeaters [expr {max(abs([lindex $taps 0] - [lindex $halves 0]), abs([lindex $taps 2] - [lindex $halves 1]))}]]
+set tap_nets {}
+for {set k 0} {$k < 4} {incr k} {
+    set parent [lindex $half_nets [expr {$k / 2}]]
+    set from [list [lindex $halves [expr {$k / 2}]] $trunk_y]
+    set net [trunk_run tap$k $from [list [lindex $taps $k] $trunk_y] $count $parent]
+    lappend tap_nets $net
+}
+
+# A flop tap at the head of each tap's channel, below the north channel
+set partition_top [microns [[[lindex $partitions 0] getBBox] yMax]]
+set flop_nets {}
+for {set k 0} {$k < 4} {incr k} {
+    set inst [odb::dbInst_create $block $trunk_master clock_flops_$k]
+    $inst setLocation [expr {round([lindex $taps $k] * $dbu)}] [expr {round(($partition_top - 3.0) * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [lindex $tap_nets $k]
+    set net [odb::dbNet_create $block clock_flops_${k}_out]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend flop_nets $net
+}
+
+# Hang the partitions on their node and every other sink on the flop tap
+# nearest to it
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "dcc_channel"} {
+        regexp {(\d+)$} [$inst getName] -> index
+        $iterm connect [lindex $tap_nets [expr {$index / 2}]]
+        continue
+    }
+    set x [microns [lindex [$inst getLocation] 0]]
+    set k 0
+    for {set j 1} {$j < 4} {incr j} {
+        if {abs($x - [lindex $taps $j]) < abs($x - [lindex $taps $k])} {
+            set k $j
+        }
+    }
+    $iterm connect [lindex $flop_nets $k]
+}
+for {set k 0} {$k < 4} {incr k} {
+    puts [format "Clock tap %d at x %.3f: %d sinks behind its flop tap" $k [lindex $taps $k] \
+        [expr {[llength [[lindex $flop_nets $k] getITerms]] - 1}]]
+}
+puts [format "Clock trunk: %d buffers, root at x %.3f" [llength $::trunk_insts] $root_x]
+
+# Keep the trunk as built, on double-width, double-spaced wires
+create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+foreach name $::trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+foreach name [concat $::trunk_insts $::trunk_nets] {
+    set_dont_touch $name
+}
+
+# Trees below the taps, and below the top's clock gates, which the tree
+# builder leaves alone unless they are named; the ring clock gets its own
+set tree_nets [lmap net $flop_nets {$net getName}]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+            lappend tree_nets [$gated getName]
+        }
+    }
+}
+lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) -sink_clustering_enable \
+    -repair_clock_nets]
+puts "Clock trees on [llength $tree_nets] nets"

@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+"""Partition abstract with windows over its edge pins"""
+import re
+import sys
+
+# The abstract blocks every layer over the whole partition, its edge pins
+# included, so that the router finds no way onto them. Each layer that
+# holds pins keeps its blockage 0.3 um clear of the north and south edges,
+# and along those edges only the stretches between the pins, each pin with
+# room on either side: the spacing on M3, and on M5 the corner spacing,
+# since with its plain spacing the router found no access to the M5 pins.
+DEPTH = 0.3
+SPACING = {"M3": 0.018, "M5": 0.048}
+
+source, target = sys.argv[1], sys.argv[2]
+text = open(source).read()
+size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+width, height = float(size.group(1)), float(size.group(2))
+
+# Signal pin shapes by layer
+pins = {}
+for block in re.findall(r"\n  PIN .*?\n  END \S+", text, re.S):
+    if re.search(r"USE (POWER|GROUND)", block):
+        continue
+    layer = None
+    for line in block.splitlines():
+        found = re.match(r"\s*LAYER (\S+) ;", line)
+        if found:
+            layer = found.group(1)
+        found = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+        if found and layer:
+            pins.setdefault(layer, []).append(tuple(float(v) for v in found.groups()))
+
+# One layer's blockage rectangles
+def layer_rects(layer, bottom, top):
+    rects = [(0.0, bottom + DEPTH, width, top - DEPTH)]
+    for edge_low, edge_high, on_edge in ((bottom, bottom + DEPTH, lambda r: r[1] <= bottom + DEPTH),
+                                         (top - DEPTH, top, lambda r: r[3] >= top - DEPTH)):
+        start = 0.0
+        windows = sorted((r[0] - SPACING[layer], r[2] + SPACING[layer]) for r in pins.get(layer, []) if on_edge(r))
+        for low, high in windows:
+            if low > start:
+                rects.append((start, edge_low, low, edge_high))
+            start = max(start, high)
+        if start < width:
+            rects.append((start, edge_low, width, edge_high))
+    return rects
+
+# Rewrite the blockage of each layer that holds pins
+def rewrite(match):
+    layer, x1, y1, x2, y2 = match.group(1), *[float(v) for v in match.groups()[1:]]
+    if layer not in pins:
+        return match.group(0)
+    lines = [f"    LAYER {layer} ;"]
+    for r in layer_rects(layer, y1, y2):
+        lines.append("     RECT  %.3f %.3f %.3f %.3f ;" % r)
+    return "\n".join(lines) + "\n"
+
+obs_start = text.index("\n  OBS")
+head, tail = text[:obs_start], text[obs_start:]
+tail, count = re.subn(r"    LAYER (\S+) ;\n     RECT  (\S+) (\S+) (\S+) (\S+) ;\n", rewrite, tail)
+open(target, "w").write(head + tail)
+opened = sum(len(v) for k, v in pins.items())
+print(f"Pin windows: {opened} pins on {', '.join(sorted(pins))}, {count} blockage layers read")
