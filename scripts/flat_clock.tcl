@@ -61,7 +61,7 @@ foreach level $levels {
     dict set flops $level {}
     dict set macros $level {}
 }
-foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
     set ref [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match fake* $ref]} {
         continue
