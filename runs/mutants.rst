@@ -4,13 +4,13 @@ Mutants
 Sign-off's mutants check draws 30 mutants over all modules and 20 more in
 control logic, and runs every bench run on each. The figures below come from
 ``signoff run ... --only mutants`` on commits a9a153f (partition) and
-c9d2b67 (top).
+c866026 (top).
 
 ========  ==================  ===============  ===========  ======
 Level     All modules         Control logic    Bars         Result
 ========  ==================  ===============  ===========  ======
 Partition 29 of 30            18 of 20         26 and 14    Pass
-Top       22 of 30            not reached      26 and 14    Fail
+Top       27 of 30            20 of 20         26 and 14    Pass
 ========  ==================  ===============  ===========  ======
 
 At the partition, eight survivors were answered with new stimulus in the
@@ -29,8 +29,59 @@ specification can catch them:
   changes nothing after reset, since the compressor takes a line only in its
   last chunk cycle and the staging buffer holds valid until then.
 
-At the top the bench catches 22 of 30, below the bar of 26. Its twelve
-survivors lie in the partitions' staging, victim, hazard, sweep, compressor,
-parser and ring logic, which the top's seven runs exercise less than the
-partition's bench. They are listed in ``signoff/pending`` until the top's
-bench reaches them.
+Before the runs below, the top's bench caught 22 of 30, and 18 of 20 in
+control logic (at 57d8355). Its survivors lay in the partitions' staging,
+victim, hazard, sweep and ring logic, each in one channel's instance, which
+the top's seven runs reached too seldom. Three runs were added, and each
+works on all eight channels at once:
+
+- ``sweep`` sweeps every channel from undefined HBM contents to its own last
+  block (0 to 271), so a channel that skips or cuts short its sweep reads or
+  places into an unswept block.
+- ``collisions`` holds the write acknowledgements while fills evict 30 dirty
+  lines per channel and newer copies of them are placed, then reads every
+  line before and after the acknowledgements. It also fills all 64 staging
+  entries with tags that set the top tag bit while the blocks are held, and
+  reads the newest entries back from staging. Lines that compress in one half
+  only and far memory that refuses most requests and answers newest first
+  are in the same run.
+- ``errors`` sends every illegal request form on every channel, and long
+  illegal reads behind held misses.
+
+The ring run also closes and reopens every port, and the ring-reset run
+resets both domains in test mode. The bench now catches 27 of 30, and 20 of
+20 in control logic:
+
+================  ========================================================
+Run               Survivor caught
+================  ========================================================
+collisions        ``dcc_victim.sv`` line 215 (channel 0): an evicted copy
+                  never stops matching when a newer copy is placed
+collisions        ``dcc_victim.sv`` line 204 (channel 4): victim entry 25
+                  stays matchable after its acknowledgement
+collisions        ``dcc_staging.sv`` line 141 (channel 2): staging entry
+                  49 matches every line but its own
+collisions        ``dcc_staging.sv`` line 187 (channel 1): staging entry
+                  61 loses the top bit of its tag
+sweep             ``dcc_ring_node.sv`` line 287 (channel 5): the core's
+                  copy of the sweep bit stays 0
+sweep             ``dcc_hbm_if.sv`` lines 447 and 459 (channels 3 and 4),
+                  in the control draw: the sweep stops after block 0, or
+                  never sends beat 1
+================  ========================================================
+
+Three survivors remain, and no test at the ports can catch them:
+
+- ``dcc_staging.sv`` line 227 (channel 4) sets an entry's stale flag when a
+  write takes the entry, instead of clearing it. The flag is read only when a
+  fill completes, into an entry that a read reserved, and every reservation
+  clears it, so the value left by a write is never read.
+- ``dcc_hazard.sv`` line 380 (channel 1) sets bit 7 of the tracker field of a
+  placement. For a placement the tracker reads only bits 5 to 0 (the dirty
+  bit and the lock).
+- ``dcc_sync.sv`` line 15 (channel 7) inverts the ring side's copy of the
+  status request. The four-phase status handshake then runs half a phase
+  apart, and the ring side captures the held status as the core offers the
+  next one. STATUS still follows the core a few ring cycles late, which is
+  all that the specification promises, so only the timing of the capture
+  changes.
