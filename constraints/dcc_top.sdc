@@ -48,6 +48,13 @@ if {$dcc_mode eq "func"} {
     # scan_en is high, in shift at 10 ns, and the func and shift modes set
     # scan_en by case analysis; here they get the same 7 ns as scan_en.
     set_max_delay 7000 -through [get_pins {u_ch*/scan_out[*]}]
+    # The chain tails through the top's own flops run between the north
+    # and south channels; their scan inputs get the same 7 ns once scan
+    # flops are in, since they capture only in shift.
+    set scan_inputs [get_pins -quiet -hierarchical */SI]
+    if {[llength $scan_inputs]} {
+        set_max_delay 7000 -to $scan_inputs
+    }
 }
 
 # Port drivers and loads

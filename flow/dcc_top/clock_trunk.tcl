@@ -4,8 +4,9 @@
 # channel to the north channel, and runs east to a balanced binary tree
 # whose four last nodes stand over the channels between partitions 0 and
 # 1, 2 and 3, 4 and 5, and 6 and 7. Each last node drives its two
-# partitions' clock pins, and a flop tap at the head of that channel, from
-# which the tree builder reaches the top's flops nearest to it. The flop
+# partitions' clock pins, and two flop taps in that channel, at its head
+# and its foot, from which the tree builder reaches the top's flops
+# nearest to them. The flop
 # taps are delayed after the trees are built, to match the partitions'
 # own latency. Buffers are SLVT, no wire between two of them is longer
 # than 200 um, and the trunk's nets are routed at double width and
@@ -119,15 +120,28 @@ for {set k 0} {$k < 4} {incr k} {
     lappend tap_nets $net
 }
 
-# A flop tap at the head of each tap's channel, below the north channel
+# Two flop taps in each tap's vertical channel: one at its head for the
+# top's flops in the north half, and one at its foot, fed by a run down
+# the channel, for those in the south half
 set partition_top [microns [[[lindex $partitions 0] getBBox] yMax]]
+set partition_bottom [microns [[[lindex $partitions 0] getBBox] yMin]]
 set flop_nets {}
-for {set k 0} {$k < 4} {incr k} {
-    set inst [odb::dbInst_create $block $trunk_master clock_flops_$k]
-    $inst setLocation [expr {round([lindex $taps $k] * $dbu)}] [expr {round(($partition_top - 3.0) * $dbu)}]
+for {set j 0} {$j < 8} {incr j} {
+    set k [expr {$j / 2}]
+    set x [lindex $taps $k]
+    if {$j % 2 == 0} {
+        set y [expr {$partition_top - 3.0}]
+        set source [lindex $tap_nets $k]
+    } else {
+        set y [expr {$partition_bottom + 3.0}]
+        set source [trunk_run south$k [list $x [expr {$partition_top - 3.0}]] [list $x [expr {$y + 3.0}]] \
+            [repeaters [expr {$partition_top - $partition_bottom}]] [lindex $tap_nets $k]]
+    }
+    set inst [odb::dbInst_create $block $trunk_master clock_flops_$j]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect [lindex $tap_nets $k]
-    set net [odb::dbNet_create $block clock_flops_${k}_out]
+    [$inst findITerm A] connect $source
+    set net [odb::dbNet_create $block clock_flops_${j}_out]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     lappend flop_nets $net
@@ -135,6 +149,7 @@ for {set k 0} {$k < 4} {incr k} {
 
 # Hang the partitions on their node and every other sink on the flop tap
 # nearest to it
+set middle [expr {($partition_top + $partition_bottom) / 2.0}]
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "dcc_channel"} {
@@ -142,18 +157,19 @@ foreach iterm $sinks {
         $iterm connect [lindex $tap_nets [expr {$index / 2}]]
         continue
     }
-    set x [microns [lindex [$inst getLocation] 0]]
+    lassign [$inst getLocation] x y
+    set x [microns $x]
     set k 0
-    for {set j 1} {$j < 4} {incr j} {
-        if {abs($x - [lindex $taps $j]) < abs($x - [lindex $taps $k])} {
-            set k $j
+    for {set i 1} {$i < 4} {incr i} {
+        if {abs($x - [lindex $taps $i]) < abs($x - [lindex $taps $k])} {
+            set k $i
         }
     }
-    $iterm connect [lindex $flop_nets $k]
+    set j [expr {2 * $k + ([microns $y] < $middle)}]
+    $iterm connect [lindex $flop_nets $j]
 }
-for {set k 0} {$k < 4} {incr k} {
-    puts [format "Clock tap %d at x %.3f: %d sinks behind its flop tap" $k [lindex $taps $k] \
-        [expr {[llength [[lindex $flop_nets $k] getITerms]] - 1}]]
+for {set j 0} {$j < 8} {incr j} {
+    puts [format "Clock flop tap %d: %d sinks" $j [expr {[llength [[lindex $flop_nets $j] getITerms]] - 1}]]
 }
 puts [format "Clock trunk: %d buffers, root at x %.3f" [llength $::trunk_insts] $root_x]
 

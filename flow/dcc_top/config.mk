@@ -82,3 +82,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_after.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+
+# Routing. Global route still overflows in the south channel at its east
+# end, where the eastbound chain turns into the east channel; the run goes
+# on to detailed routing so that the whole sign-off has a layout to judge.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The repair after global route found no room in the channels' rows for
+# its buffers (DPL-0036, 844 sites short), so timing is repaired only after
+# the tree
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -8,6 +8,17 @@ source $::env(DCC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Whether a clock net reaches a clock gate, which a delay ahead of its
+# driver would move too
+proc drives_gate {net} {
+    foreach iterm [$net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Group of a top core flop: the flop tap that feeds it, and the clock gate
 # nearest upstream of its clock pin, or for a flop behind no gate the
 # buffer that drives its clock pin
@@ -15,8 +26,8 @@ proc clock_group {block pin} {
     set gate ""
     set net [[$block findITerm [get_full_name $pin]] getNet]
     while {$net ne "NULL"} {
-        if {[regexp {^clock_flops_(\d)_out$} [$net getName] -> k]} {
-            return [list $k $gate]
+        if {[regexp {^clock_flops_(\d)_out$} [$net getName] -> j]} {
+            return [list $j $gate]
         }
         set driver ""
         foreach iterm [$net getITerms] {
@@ -33,7 +44,7 @@ proc clock_group {block pin} {
             }
             set net [[$driver findITerm CLK] getNet]
         } else {
-            if {$gate eq "" && ![string match clock_* [$driver getName]]} {
+            if {$gate eq "" && ![string match clock_* [$driver getName]] && ![drives_gate $net]} {
                 set gate [$driver getName]
             }
             set net [[$driver findITerm A] getNet]
@@ -67,9 +78,10 @@ proc group_means {block} {
     return $means
 }
 
-# Aim of a flop tap: the mean arrival at its two partition clock pins plus
-# the partitions' own clock latency
-proc tap_aim {k} {
+# Aim of a flop tap: the mean arrival at the two partition clock pins of
+# its channel plus the partitions' own clock latency
+proc tap_aim {j} {
+    set k [expr {$j / 2}]
     set first [get_property [get_pins u_ch[expr {2 * $k}]/core_clk] arrival_max_rise]
     set second [get_property [get_pins u_ch[expr {2 * $k + 1}]/core_clk] arrival_max_rise]
     expr {($first + $second) / 2.0 + $::env(CHANNEL_CLOCK_LATENCY)}
@@ -125,62 +137,109 @@ proc set_chain {block pin_iterm key count master} {
 # left the flops of one station 130 ps apart at FF.
 for {set k 0} {$k < 4} {incr k} {
     unset_dont_touch clock_trunk_tap${k}_out
+    unset_dont_touch clock_trunk_south${k}_out
 }
-set stage 15.0
-set best [dict create]
-for {set round 1} {$round <= 3} {incr round} {
+
+# Give the flops behind a buffer that also clocks gates a buffer of their
+# own, so that they can be delayed without moving the gates
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ![drives_gate $net]} {
+        continue
+    }
+    set flop_pins {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend flop_pins [$iterm getName]
+        }
+    }
+    if {[llength $flop_pins]} {
+        insert_buffer -load_pins $flop_pins -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name leaf_split -net_name leaf_split_net
+        incr split
+    }
+}
+puts "Clock leaves split from gates: $split"
+estimate_parasitics -placement
+
+# One round of matching: move each chain by its miss over the delay that
+# one buffer of that chain was seen to add, and keep each chain's best
+# count; the last round sets the best counts. Pins maps a key to the pin
+# that its chain feeds.
+set ::slopes [dict create]
+set ::best [dict create]
+set ::last [dict create]
+proc match_round {block misses pins final master} {
+    dict for {key miss} $misses {
+        set count [chain_length $key]
+        if {[dict exists $::last $key]} {
+            lassign [dict get $::last $key] last_count last_miss
+            if {$count != $last_count && abs($last_miss - $miss) > 1.0} {
+                dict set ::slopes $key [expr {max(5.0, ($last_miss - $miss) / ($count - $last_count))}]
+            }
+        }
+        dict set ::last $key [list $count $miss]
+        if {![dict exists $::best $key] || abs($miss) < [lindex [dict get $::best $key] 0]} {
+            dict set ::best $key [list [expr {abs($miss)}] $count]
+        }
+        set slope [expr {[dict exists $::slopes $key] ? [dict get $::slopes $key] : 15.0}]
+        set count [expr {max(0, $count + int(round($miss / $slope)))}]
+        if {$final} {
+            set count [lindex [dict get $::best $key] 1]
+        }
+        set_chain $block [dict get $pins $key] $key $count $master
+    }
+    global_connect
+    estimate_parasitics -placement
+}
+
+# Step one: the flop taps, by their latest group
+set pins [dict create]
+for {set j 0} {$j < 8} {incr j} {
+    dict set pins tap$j [[$block findInst clock_flops_$j] findITerm A]
+}
+for {set round 1} {$round <= 4} {incr round} {
     set means [group_means $block]
-    for {set k 0} {$k < 4} {incr k} {
+    set misses [dict create]
+    for {set j 0} {$j < 8} {incr j} {
         set latest 0.0
         dict for {group mean} $means {
-            if {[lindex $group 0] == $k} {
+            if {[lindex $group 0] == $j} {
                 set latest [expr {max($latest, $mean)}]
             }
         }
-        set miss [expr {[tap_aim $k] - $latest}]
-        set key tap$k
-        set count [chain_length $key]
-        if {![dict exists $best $key] || abs($miss) < [lindex [dict get $best $key] 0]} {
-            dict set best $key [list [expr {abs($miss)}] $count]
-        }
-        set count [expr {max(0, $count + int(round($miss / $stage)))}]
-        if {$round == 3} {
-            set count [lindex [dict get $best $key] 1]
-        }
+        dict set misses tap$j [expr {[tap_aim $j] - $latest}]
         puts [format "Flop tap %d round %d: latest group at %.1f ps, aim %.1f ps, %d delay buffers" \
-            $k $round $latest [tap_aim $k] $count]
-        set_chain $block [[$block findInst clock_flops_$k] findITerm A] $key $count $delay_master
+            $j $round $latest [tap_aim $j] [chain_length tap$j]]
     }
-    global_connect
-    estimate_parasitics -placement
+    match_round $block $misses $pins [expr {$round == 4}] $delay_master
 }
-set best [dict create]
-for {set round 1} {$round <= 4} {incr round} {
+
+# Step two: each clock gate and each leaf of flops behind no gate
+set pins [dict create]
+for {set round 1} {$round <= 5} {incr round} {
     set means [group_means $block]
+    set misses [dict create]
     dict for {group mean} $means {
-        lassign $group k gate
+        lassign $group j gate
         if {$gate eq ""} {
             continue
         }
-        set miss [expr {[tap_aim $k] - $mean}]
-        set key $gate
-        set count [chain_length $key]
-        if {![dict exists $best $key] || abs($miss) < [lindex [dict get $best $key] 0]} {
-            dict set best $key [list [expr {abs($miss)}] $count]
+        dict set misses $gate [expr {[tap_aim $j] - $mean}]
+        if {![dict exists $pins $gate]} {
+            set gate_inst [$block findInst $gate]
+            set clock_input [$gate_inst findITerm CLK]
+            if {$clock_input eq "NULL"} {
+                set clock_input [$gate_inst findITerm A]
+            }
+            dict set pins $gate $clock_input
         }
-        set count [expr {max(0, $count + int(round($miss / $stage)))}]
-        if {$round == 4} {
-            set count [lindex [dict get $best $key] 1]
-        }
-        set gate_inst [$block findInst $gate]
-        set clock_input [$gate_inst findITerm CLK]
-        if {$clock_input eq "NULL"} {
-            set clock_input [$gate_inst findITerm A]
-        }
-        set_chain $block $clock_input $key $count $delay_master
     }
-    global_connect
-    estimate_parasitics -placement
+    match_round $block $misses $pins [expr {$round == 5}] $delay_master
 }
 dict for {key chain} $::chains {
     foreach name $chain {
@@ -188,8 +247,11 @@ dict for {key chain} $::chains {
     }
 }
 for {set k 0} {$k < 4} {incr k} {
-    set_dont_touch clock_flops_$k
     set_dont_touch clock_trunk_tap${k}_out
+    set_dont_touch clock_trunk_south${k}_out
+}
+for {set j 0} {$j < 8} {incr j} {
+    set_dont_touch clock_flops_$j
 }
 
 # Arrivals as built
@@ -207,8 +269,14 @@ dict for {group mean} $means {
 }
 puts [format "Clock groups of the top: %d, %d delay buffers, group means %.1f to %+.1f ps from their aim" \
     [dict size $means] $::delay_count $low $high]
-for {set k 0} {$k < 4} {incr k} {
-    puts [format "Flop tap %d: aim %.1f ps" $k [tap_aim $k]]
+for {set j 0} {$j < 8} {incr j} {
+    puts [format "Flop tap %d: aim %.1f ps" $j [tap_aim $j]]
+}
+dict for {group mean} $means {
+    set miss [expr {$mean - [tap_aim [lindex $group 0]]}]
+    if {abs($miss) > 25.0} {
+        puts [format "Clock group %s: %+.1f ps from its aim" $group $miss]
+    }
 }
 
 # Repair setup and hold at both corners against the built tree

@@ -7,10 +7,11 @@ import sys
 # included, so that the router finds no way onto them. Each layer that
 # holds pins keeps its blockage 0.3 um clear of the north and south edges,
 # and along those edges only the stretches between the pins, each pin with
-# room on either side: the spacing on M3, and on M5 the corner spacing,
-# since with its plain spacing the router found no access to the M5 pins.
+# room on either side: the spacing on M3, and two tracks on M5, since the
+# router found no access to lone M5 pins in windows of the layer's spacing
+# or of its corner spacing.
 DEPTH = 0.3
-SPACING = {"M3": 0.018, "M5": 0.048}
+SPACING = {"M3": 0.018, "M5": 0.096}
 
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
