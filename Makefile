@@ -171,9 +171,9 @@ test-scripts:
 
 ci-function:
 	scripts/listed.sh signoff_dcc_channel_function \
-	    signoff run signoff/dcc_channel.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_dcc_channel
+	    signoff run signoff/dcc_channel.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_dcc_channel
 	scripts/listed.sh signoff_dcc_top_function \
-	    signoff run signoff/dcc_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_dcc_top
+	    signoff run signoff/dcc_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_dcc_top
 
 ci-channel: place
 	scripts/listed.sh floorplan_dcc_channel $(MAKE) --no-print-directory check-floorplan

@@ -10,6 +10,7 @@ foreach lef [glob $platform/lef/fake*.lef] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw the whole die, 400 pixels wide, without routing
-save_image -width 400 -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PICTURE_FILE)
+# Draw the whole die, 400 pixels wide, without routing or supply straps
+save_image -width 400 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)
 puts "Picture: $::env(PICTURE_FILE)"
