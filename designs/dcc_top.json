@@ -78,7 +78,8 @@
       "+test=random +seed=3",
       "+test=sweep",
       "+test=collisions",
-      "+test=errors"
+      "+test=errors",
+      "+test=interleave"
     ]
   },
   "spec": "doc/interface.rst",
