@@ -85,3 +85,8 @@ Three survivors remain, and no test at the ports can catch them:
   next one. STATUS still follows the core a few ring cycles late, which is
   all that the specification promises, so only the timing of the capture
   changes.
+
+The interleave run, added after that result, fails on the RTL: a fill is
+sent on R between the beats of a long error response of another ID. Since
+every run must pass with no mutant on, the mutants check stops there until
+the read tracker is corrected, and 27 of 30 is the last figure.
