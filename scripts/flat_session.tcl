@@ -41,7 +41,7 @@ foreach sdc $sdc_files {
 puts "flat $flat_mode $flat_corner: top $top_netlist, partition $channel_netlist"
 puts "flat $flat_mode $flat_corner: parasitics $top_spef and $channel_spef"
 if {$flat_estimated} {
-    puts "flat $flat_mode $flat_corner: ESTIMATE, parasitics from placement; this run can never pass"
+    puts "flat $flat_mode $flat_corner: ESTIMATE, parasitics not from sign-off; this run can never pass"
 }
 
 # Read the kit at this corner and the macros' typical views
