@@ -142,6 +142,32 @@ dict for {inst_name entry} $buffers {
         $inst_name [lindex [dict get $best $inst_name] 1] $arrival [expr {$flop_mean - $arrival}]]
 }
 
+# Bring each port buffer back beside its pin. Placement and repair had
+# drawn some to their loads, and the wire from the pin then broke the slew
+# limit once extracted (axi_awaddr[24] reached its buffer 130 um away).
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$inst getLocation] bx by
+    if {abs($bx - $x) + abs($by - $y) > 20 * $dbu} {
+        $inst setLocation $x [expr {min(max($y, 0), [[$block getDieArea] yMax] - 270)}]
+        incr moved
+    }
+}
+puts "Port buffers moved back beside their pins: $moved"
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners against the built tree
 repair_timing_helper
 
