@@ -91,3 +91,4 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # its buffers (DPL-0036, 844 sites short), so timing is repaired only after
 # the tree
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_open.tcl
