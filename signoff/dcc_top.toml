@@ -49,3 +49,29 @@ reason = "scan flops are swapped in after the floorplan and the chains' tails th
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch, open while its clock is low"
+
+# Crossings of the top's own logic: the resets and the scan inputs
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_fm_port.u_reset_sync.first_stage", "u_fm_port.u_reset_sync.second_stage", "u_req_station*.u_reset_sync.first_stage", "u_req_station*.u_reset_sync.second_stage", "u_rsp_station*.u_reset_sync.first_stage", "u_rsp_station*.u_reset_sync.second_stage"]
+reason = "the core reset is asserted asynchronously and released through two flops of each synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+reason = "the ring reset is asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_ch0.scan_in"]
+reason = "the chain heads carry data only in shift, where scan_en selects the scan inputs; in func the scan muxes hold their functional inputs"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "assertion reaches every register of the domain at once through the synchronizers' clear, as the reset plan intends; release comes only from each synchronizer's second stage"
