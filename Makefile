@@ -3,6 +3,7 @@
 # Tools and their settings stand in tools/flow.mk
 include tools/flow.mk
 include tools/sim.mk
+include tools/checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route final model check-floorplan test-check-floorplan \
@@ -188,5 +189,58 @@ ci-top: top-synth top-abstract
 	scripts/listed.sh early_dcc_top \
 	    signoff run signoff/dcc_top.toml --early $(TOP)/synth/dcc_top.v --out build/signoff/ci_dcc_top_early
 
-signoff:
-	signoff run signoff/dcc_channel.toml
+# Sign-off from a clean checkout: both levels to GDS, the sign-off command
+# on the partition and then on the top, and the project's own checks of
+# what it does not measure. Every step runs; each failure must stand in
+# signoff/pending, and the target fails at the end otherwise.
+SIGNOFF_STEPS := signoff_dcc_channel signoff_dcc_top scan_shift_dcc_channel scan_shift_dcc_top \
+    four_state_reset_dcc_channel four_state_reset_dcc_top flat_timing flat_clock cell_shares \
+    ir_drop_sum floorplan_dcc_channel floorplan_dcc_top
+signoff: final top-final
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	    scripts/listed.sh $$step $(MAKE) --no-print-directory own-$$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: unlisted failures:$$failed"; false; fi
+	@echo "make signoff: every step ran; open items stand in signoff/pending"
+
+.PHONY: own-signoff_dcc_channel own-signoff_dcc_top own-scan_shift_dcc_channel own-scan_shift_dcc_top \
+    own-four_state_reset_dcc_channel own-four_state_reset_dcc_top own-flat_timing own-flat_clock \
+    own-cell_shares own-ir_drop_sum own-floorplan_dcc_channel own-floorplan_dcc_top
+own-signoff_dcc_channel:
+	signoff run signoff/dcc_channel.toml -j 4 --record
+own-signoff_dcc_top:
+	signoff run signoff/dcc_top.toml -j 4 --record
+own-scan_shift_dcc_channel: scan-shift-channel
+own-scan_shift_dcc_top: scan-shift-top
+own-four_state_reset_dcc_channel: reset-x-channel
+own-four_state_reset_dcc_top: reset-x-top
+own-floorplan_dcc_channel: check-floorplan
+own-floorplan_dcc_top:
+	CHECK_DEF=$(TOP)/final/dcc_top.def CHECK_ABSTRACT=$(CHANNEL_VIEWS)/dcc_channel.lef CHECK_CONFIG=flow/dcc_top/config.mk \
+	    openroad -exit -no_init scripts/check_top_floorplan.tcl
+
+# Flat timing and the flat clock report: the top's final netlist with the
+# partition's in each copy, and each level's extracted parasitics from its
+# sign-off run, in one session for each mode and corner
+SIGNOFF_OUT := build/signoff
+flat_settings = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+    FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/dcc_top/layout/final.v FLAT_CHANNEL_NETLIST=$(SIGNOFF_OUT)/dcc_channel/layout/final.v \
+    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/dcc_top/parasitics/$(3).spef FLAT_CHANNEL_SPEF=$(SIGNOFF_OUT)/dcc_channel/parasitics/$(3).spef \
+    FLAT_SDC="constraints/dcc_top_$(1).sdc constraints/dcc_flat.sdc" FLAT_REPORT_DIR=build/flat/$(4)_$(1)_$(2)
+own-flat_timing:
+	@status=0; for run in "func slow SS" "func fast FF" "shift slow SS" "shift fast FF"; do \
+	    set -- $$run; \
+	    env $(call flat_settings,$$1,$$2,$$3,timing) $(CHECK_SESSION) scripts/flat_timing.tcl || status=1; \
+	done; exit $$status
+own-flat_clock:
+	@status=0; for run in "func slow SS" "func fast FF"; do \
+	    set -- $$run; \
+	    env $(call flat_settings,$$1,$$2,$$3,clock) $(CHECK_SESSION) scripts/flat_clock.tcl || status=1; \
+	done; exit $$status
+
+# Hold-buffer and SLVT shares and the partition's utilization, and the
+# static IR drop of both levels added per rail
+own-cell_shares:
+	python3 scripts/cell_shares.py $(PLATFORM_DIR) $(CHANNEL)/final/dcc_channel.def $(TOP)/final/dcc_top.def --utilization 50:58
+own-ir_drop_sum:
+	python3 scripts/ir_drop_sum.py $(SIGNOFF_OUT)/dcc_channel/report.json $(SIGNOFF_OUT)/dcc_top/report.json
