@@ -185,7 +185,8 @@ ci-channel: place
 	scripts/listed.sh equivalence_check_cases $(MAKE) --no-print-directory test-equiv
 	scripts/listed.sh early_dcc_channel $(MAKE) --no-print-directory early
 
-ci-top: top-synth top-abstract
+ci-top: top-synth
+	$(MAKE) --no-print-directory top-abstract CHANNEL_LAYOUT=$(CHANNEL)/place.def CHANNEL_SPEF=
 	scripts/listed.sh early_dcc_top \
 	    signoff run signoff/dcc_top.toml --early $(TOP)/synth/dcc_top.v --out build/signoff/ci_dcc_top_early
 

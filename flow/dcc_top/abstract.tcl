@@ -54,12 +54,19 @@ set stream [open $sdc_file w]
 puts $stream "set dcc_mode func"
 puts $stream [join $kept \n]
 close $stream
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-
 # Time the routed partition with its extracted parasitics, so that the
-# view carries the clock tree's latency, and write the view
-read_spef $::env(ABSTRACT_SPEF)
+# view carries the clock tree's latency. A placed partition, which CI's
+# early check of the top uses, has no tree: it is timed with ideal clocks
+# and estimated wires.
+if {$::env(ABSTRACT_SPEF) ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    read_spef $::env(ABSTRACT_SPEF)
+} else {
+    read_sdc $sdc_file
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
 write_timing_model -library_name dcc_channel_$corner $out/dcc_channel_$corner.lib
 puts "Timing view: $out/dcc_channel_$corner.lib"
