@@ -49,7 +49,20 @@ clock arrival at the port registers, and 3.0 ns on every port in ``shift``.
 The partition's own budgets, used when the partition is reused on its own,
 are derived in ``doc/plan.rst`` (Port budgets).
 
-The clock-latency budget of the partition is at most 230 ps from its
-``core_clk`` pin to its flops and SRAM clock pins at SS, and the top's trunk
-takes at most 330 ps to each partition pin. The measured figures are given
-in the README's table of results with the run that made them.
+The partition's clock-latency budget is 298 ps at SS: the mean clock
+arrival at its flops from its ``core_clk`` pin, as its timing views publish
+it. The plan allowed 230 ps; the built tree of 17,204 flops takes 265 to
+291 ps, and its SRAM clock pins are hung on it 33 to 38 ps ahead of the
+flops' mean. The top's trunk reaches the eight partition pins 345 to 351 ps
+after the block's ``core_clk`` pin, against the plan's 330 ps, and the top's
+own flops are delayed to the partitions' latency, group by group, to within
+11 ps. Insertion from the block pin is therefore about 640 ps at SS, over
+the specification's 595 ps; the README's table gives the measured figures
+with the run that made them.
+
+The top's scan chains run through the partitions in order, ``scan_in[k]``
+to ``u_ch0`` and on to ``u_ch7``, then through the top's own flops to
+``scan_out[k]``. Chains 0 to 7 are on ``core_clk`` and hold about 18,060
+flops each; chain 8 is on ``ring_clk`` and holds 976. Every chain ends in a
+lockup latch, and every flop inverts, so a chain's polarity follows its
+length.

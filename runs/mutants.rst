@@ -86,7 +86,9 @@ Three survivors remain, and no test at the ports can catch them:
   all that the specification promises, so only the timing of the capture
   changes.
 
-The interleave run, added after that result, fails on the RTL: a fill is
-sent on R between the beats of a long error response of another ID. Since
-every run must pass with no mutant on, the mutants check stops there until
-the read tracker is corrected, and 27 of 30 is the last figure.
+The interleave run, added after that result, failed on the RTL: a fill was
+sent on R between the beats of a long error response of another ID. With
+the read tracker corrected (commit 5dbdb73), the whole top bench passes
+again, and ``signoff run signoff/dcc_top.toml --only mutants,coverage`` on
+that commit catches the same 27 of 30 and 20 of 20, with the same three
+survivors, and reaches 100% of lines and branches.

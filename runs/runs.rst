@@ -3,9 +3,11 @@ Runs
 
 Each row is one run of a level's flow. Slack is setup slack at SS in func
 mode (ideal clocks before the clock tree), hold is the worst hold slack at
-SS, and area is the placed cell area with the macros. Overflow is the global
-router's, where it was run. No run has reached detailed routing, so there
-is no DRC count yet. Each run that decided something has its record.
+SS up to placement and at FF after routing, and area is the cell area, with
+the macros up to placement and without them after routing. Overflow is the
+global router's, where it was run, and DRC is the detailed router's count.
+Rows to GDS give the whole sign-off run's figures. Each run that decided
+something has its record.
 
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
 Level        Commit       Stage      WNS (ps)    TNS (ps)    Hold    Overflow     DRC    Area (um2)  Record
@@ -18,6 +20,9 @@ dcc_channel  c9d2b67      placement  -13.6       -40.4       +16.8   not run    
 dcc_channel  f57b85b      placement  -33.2       -133.3      +20.6   not run      none   15,080      this table
 dcc_top      83b703e      placement  -1,746.7    -114,200    +9.8    23,086       none   not kept    ``place_dcc_top``
 dcc_top      f57b85b      placement  -57.9       -57.9       +10.1   15,449       none   218,013     ``place_dcc_top``
+dcc_channel  1ef62fa      GDS        +12.4       0           +8.8    none         0      11,388      ``route_dcc_channel``
+dcc_channel  587f4c1      GDS        -11.6       -11.6       +9.5    none         0      11,456      ``route_dcc_channel``
+dcc_top      7175bdd      GDS        -30.4       -205.9      -9.3    in channels  5,402  see record  ``route_dcc_top``
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
 
 The run at f57b85b follows three RTL and constraint changes after c9d2b67
