@@ -216,9 +216,7 @@ own-scan_shift_dcc_top: scan-shift-top
 own-four_state_reset_dcc_channel: reset-x-channel
 own-four_state_reset_dcc_top: reset-x-top
 own-floorplan_dcc_channel: check-floorplan
-own-floorplan_dcc_top:
-	CHECK_DEF=$(TOP)/final/dcc_top.def CHECK_ABSTRACT=$(CHANNEL_VIEWS)/dcc_channel.lef CHECK_CONFIG=flow/dcc_top/config.mk \
-	    openroad -exit -no_init scripts/check_top_floorplan.tcl
+own-floorplan_dcc_top: check-top-floorplan
 
 # Flat timing and the flat clock report: the top's final netlist with the
 # partition's in each copy, and each level's extracted parasitics from its

@@ -138,11 +138,15 @@ if {[dict exists $target macros]} {
         set ys [lsort -integer -index 0 $ys]
         set expected [expr {[dict get $rule corner] eq "north-west" ? [$die yMax] : [$die yMin]}]
         set edge [expr {[dict get $rule corner] eq "north-west" ? [lindex $ys end 1] : [lindex $ys 0 0]}]
-        if {[llength $ys] && $edge != $expected} {
+        # Flush means within one M4 track pitch (48 nm), since each macro
+        # is moved down onto the M4 track grid, and the macros of a stack
+        # may stand up to half a micron apart
+        if {[llength $ys] && abs($edge - $expected) > 0.048 * $dbu} {
             fail "$name stack not flush with the [dict get $rule corner] corner"
         }
         for {set i 1} {$i < [llength $ys]} {incr i} {
-            if {[lindex $ys $i 0] != [lindex $ys [expr {$i - 1}] 1]} {
+            set gap [expr {[lindex $ys $i 0] - [lindex $ys [expr {$i - 1}] 1]}]
+            if {$gap < 0 || $gap > 0.5 * $dbu} {
                 fail "$name stack has a gap or overlap"
             }
         }
