@@ -90,6 +90,7 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make final` | The partition to GDS: synthesis, floorplan, placement, clock tree, routing and the final stage |
 | `make top-final` | The top to GDS, on the routed partition's abstract and views |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off run of each, and the project's own checks: scan shift and four-state reset simulations, flat timing and the flat clock report, cell shares, the IR drop sum and the floorplan checks |
+| `make handoff` | After `make signoff`: the hand-off views in `build/handoff`, the block's GDS, abstract and slow, fast and typical timing views, both levels' netlists and parasitics, and the constraints by mode |
 | `make model` | The protocol models (needs the Debian package `rumur`; outside CI) |
 
 `build/` holds every generated file. Make it a link to a folder outside the
