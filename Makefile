@@ -186,9 +186,9 @@ ci-channel: place
 	scripts/listed.sh early_dcc_channel $(MAKE) --no-print-directory early
 
 ci-top: top-synth
-	$(MAKE) --no-print-directory top-abstract CHANNEL_LAYOUT=$(CHANNEL)/place.def CHANNEL_SPEF=
+	$(MAKE) --no-print-directory top-place CHANNEL_LAYOUT=$(CHANNEL)/place.def CHANNEL_SPEF=
 	scripts/listed.sh early_dcc_top \
-	    signoff run signoff/dcc_top.toml --early $(TOP)/synth/dcc_top.v --out build/signoff/ci_dcc_top_early
+	    signoff run signoff/dcc_top.toml --early $(TOP)/place.def --out build/signoff/ci_dcc_top_early
 
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command
 # on the partition and then on the top, and the project's own checks of

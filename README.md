@@ -86,7 +86,7 @@ the synthesis, layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks at both levels; the partition through placement with its floorplan, slack, SLVT, equivalence and early checks; and the top's early check on its synthesized netlist with the placed partition's views. Each check that fails must be listed in `signoff/pending` |
+| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks at both levels; the partition through placement with its floorplan, slack, SLVT, equivalence and early checks; and the top placed on the placed partition's views, with its early check. Each check that fails must be listed in `signoff/pending` |
 | `make final` | The partition to GDS: synthesis, floorplan, placement, clock tree, routing and the final stage |
 | `make top-final` | The top to GDS, on the routed partition's abstract and views |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off run of each, and the project's own checks: scan shift and four-state reset simulations, flat timing and the flat clock report, cell shares, the IR drop sum and the floorplan checks |
