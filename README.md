@@ -40,7 +40,7 @@ runs' netlists and parasitics.
 | SLVT cells | at most 28% | 12.35% flat (partition 12.97%, top 3.39%) | `scripts/cell_shares.py` |
 | Partition utilization | 54% | sized at 54%; 59.6% routed | sign-off, `placement` |
 | Top channels | at most 12 um, the gap aside | 11.952 um, gap 59.904 um | `make check-top-floorplan` |
-| Static IR drop | at most 3% per rail | partition 0.48%, top in `runs/route_dcc_top.rst` | sign-off, `ir`; `scripts/ir_drop_sum.py` |
+| Static IR drop | at most 3% per rail | VDD 1.15% and VSS 1.23% summed (partition 0.48% and 0.47%, top 0.67% and 0.76%) | sign-off, `ir` at each level |
 | Hit throughput | at least 480 blocks / 1,000 cycles | 498.4 (partition), 481.9 (top, least channel) | sign-off bench, `+test=workload` |
 | Write throughput | at least 240 lines / 1,000 cycles | 325.2 (partition), 321.2 (top, least channel) | sign-off bench, `+test=workload` |
 | Hit latency | at most 8 cycles | 6 (partition), 6 (top, most) | sign-off bench, `+test=latency` |
