@@ -99,8 +99,8 @@ misses are long chain hops from the partitions' lockup latches, which the
 skipped repair after global routing did not buffer. The shorts and opens
 are the router's violations above.
 
-Static IR drop at the top, with the partitions' macros' power added by
-their own runs, is 0.67% on VDD and 0.76% on VSS, against the top's share
+Static IR drop of the top's grid, as sign-off measures it at the top,
+is 0.67% on VDD and 0.76% on VSS, against the top's share
 of 1.5%; with the partition's 0.48% and 0.47% the rails drop 1.15% and
 1.23%, inside the specification's 3%.
 
