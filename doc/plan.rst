@@ -247,6 +247,15 @@ hold requirement then needs about one buffer on each input instead of five,
 which keeps hold buffers under 10% of cell area. The partition's clock
 latency is published in its timing views and in the integration notes.
 
+As built, the trunk's last nodes drive the partitions' clock pins
+directly, and each vertical channel of a last node holds two flop taps, at
+its head and its foot, for the top's flops around it. After the trees are
+built, each flop tap, each clock gate of the top and each leaf of flops
+behind no gate gets a chain of delay buffers that brings its flops to the
+partitions' published latency (298 ps at SS). The trunk takes 369 to 386 ps
+and the partition's tree 304 ps at SS, so insertion is over its target;
+``runs/route_dcc_top.rst`` gives the figures.
+
 The ring clock ``ring_clk`` (5.0 ns) is asynchronous to the core. Every
 crossing between the two goes through a ``dcc_sync`` reset by its
 destination domain, and the settings move as a whole set by a four-phase
