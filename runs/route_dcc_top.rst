@@ -92,6 +92,21 @@ The whole run's open checks, with their figures::
                   u_ch7/scan_out[7] 0.611 ns (at most 0.32)
     OPEN  lvs     380 shorts, 2 of 52316 nets open
 
+The whole run took 2 hours 31 minutes on 4 jobs (16.6 GB), most of it in
+DRC on the sampled windows of the block, and ends ``SIGNOFF FAIL`` only on
+pending rows of checks that now pass; its open checks are crossings,
+routing, drc, lvs, parasitics, slack, electrical and levels. DRC finds the
+channels' crowding again, and three bends of M6 in the west channel::
+
+    OPEN  drc   rule/M4.S.2: 636 of 'Min. horizontal spacing between M4 : 40nm'
+                at (894.12, 302.56) and 635 more
+                rule/M5.S.2: 90, rule/M2.S.6: 1, rule/M3.S.6: 2
+                rule/M6.AUX.3: 3 of 'M6 may not bend' at (14.44, 203.46) and 2 more
+    OPEN  levels  dcc_channel: no run of its own has judged this GDS
+
+The top's crossing entries were written after this run started, so its
+crossings check still lists the resets and scan inputs.
+
 The minimum period is that of the partition's view at its clock pin, and
 was not traced further into the partition. The late inputs are far-memory
 and AXI ports whose paths run through the channels' detours, and the slew
