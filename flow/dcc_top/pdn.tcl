@@ -21,7 +21,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # them left the router no way in.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.784 -pitch 10.656 -offset 2.496
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# Space the stack's V6 cuts 78 nm apart, since the generated arrays put
+# them 70 nm apart and the deck asks 45 nm between cuts of 32 nm.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 
 # Partition grids: the M7 straps join each partition's M6 straps. The cut
 # pitch keeps the V6 cuts of wide vias far enough apart for the deck.
