@@ -79,13 +79,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHANNEL_VIEWS)/dcc_channel_fast.l
 # the constraints are read again against the built tree.
 export DCC_SDC = $(PROJECT_DIR)/constraints/dcc_top.sdc
 # The partition's clock-latency budget: mean clock arrival at its flops
-# from its clock pin at SS, which the top's own flops are delayed to match
-# (260.5 ps on the routed partition with its extracted parasitics). The
-# flow matches them on estimated wires, which put the top's flops 43 ps
-# sooner against the partition pins than the extracted layout did (top
-# flops 303 ps after their partition's pin at SS against 261), so the aim
-# is set that much lower.
-export CHANNEL_CLOCK_LATENCY = 218
+# from its clock pin at SS (260.5 ps on the routed partition with its
+# extracted parasitics), which the top's own flops are delayed to match.
+# The flat run judges the top's flops against the partitions' mean, and
+# with this aim they fall within 7 ps of it; an aim 43 ps lower, which
+# suited the view-based top timing, left them 42 ps early in the flat run
+# and failed hold at the far-memory outputs there.
+export CHANNEL_CLOCK_LATENCY = 260
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 # Clock gates split and sized as in the partition, so that the stations'
@@ -96,10 +96,10 @@ export CLOCK_GATE_FLOPS = 40
 export CLOCK_GATE_SPAN = 30
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_after.tcl
-# Repair aims 15 ps past zero for hold: the sign-off extraction read the
-# AXI inputs into the partitions up to 6.4 ps short at FF where the flow's
-# estimate had left 10 ps
-export HOLD_SLACK_MARGIN = 15
+# Repair aims at zero for hold. A 15 ps aim padded the AXI inputs into the
+# partitions with hold buffers worth 70 ps at SS, which their setup cannot
+# spare.
+export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
