@@ -82,7 +82,11 @@ set scan_budget 3060
 set axi_in [get_ports -filter "direction == input" axi_*]
 set axi_out [get_ports -filter "direction == output" axi_*]
 set_input_delay {*}$core_ports -max $axi_budget $axi_in
-set_input_delay {*}$core_ports -min 0 $axi_in
+# The top's AXI inputs reach the partition up to 10 ps early at FF
+# against the partition's own mean, since the top's flops, from which the
+# top's budgets count, follow the partition's latency at SS and come that
+# much sooner at FF. The minimum is set that much under zero.
+set_input_delay {*}$core_ports -min -10 $axi_in
 set_output_delay {*}$core_ports -max $axi_budget $axi_out
 set_output_delay {*}$core_ports -min 0 $axi_out
 
