@@ -7,7 +7,7 @@ include tools/checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route final model check-floorplan test-check-floorplan \
-        synthesis-table equiv test-equiv early picture signoff FORCE
+        synthesis-table equiv test-equiv early picture signoff eco FORCE
 
 all: place
 
@@ -88,12 +88,37 @@ $(CHANNEL)/route.sha: $(CHANNEL)/cts.done FORCE
 
 $(CHANNEL)/route.done: $(CHANNEL)/route.sha
 	$(call layout_stage,dcc_channel,route,do-route)
+	@mkdir -p $(CHANNEL)/route
+	cp $(CHANNEL_RESULTS)/5_route.odb $(CHANNEL)/route/routed.odb
+	touch $@
+
+# ECO on the routed database: a driver beside every output pin whose
+# driver stands farther than 80 um from it, then slew and hold at both
+# corners on the extracted wires. It writes the database that the final
+# stage reads, and the routed start as DEF for sign-off's comparison.
+FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+    DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+# The cells that the flow's settings bar, barred in the ECO too
+ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+CHANNEL_ECO_SETTINGS := ECO_DONT_USE="$(ECO_DONT_USE)" ECO_TOP_LAYER=M6 ECO_HOLD_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_PORT_REACH=80 ECO_PORT_BUFFER=BUFx4_ASAP7_75t_SL
+
+eco: $(CHANNEL)/eco.done
+
+$(CHANNEL)/eco.sha: $(CHANNEL)/route.done FORCE
+	@$(call stamp,$@,$(CHANNEL)/route.sha flow/eco.tcl constraints/dcc_channel.sdc,$(CHANNEL_ECO_SETTINGS) $(FILL_CELLS))
+
+$(CHANNEL)/eco.done: $(CHANNEL)/eco.sha
+	$(call layout_session,flow/eco.tcl,$(CHANNEL)/eco.log,\
+	    ECO_INPUT=$(CHANNEL)/route/routed.odb ECO_OUTPUT=$(CHANNEL_RESULTS)/5_route.odb \
+	    ECO_START=$(CHANNEL)/route/routed.def ECO_DIR=$(CHANNEL)/eco ECO_SDC=constraints/dcc_channel.sdc \
+	    $(CHANNEL_ECO_SETTINGS) FILL_CELLS="$(FILL_CELLS)")
+	@grep -E "^(ECO|worst slack)" $(CHANNEL)/eco.log
 	touch $@
 
 # Final database, netlist, DEF and GDS
 final: $(CHANNEL)/final.done
 
-$(CHANNEL)/final.done: $(CHANNEL)/route.done
+$(CHANNEL)/final.done: $(CHANNEL)/eco.done
 	$(call layout_stage,dcc_channel,final,do-final do-gds)
 	@mkdir -p $(CHANNEL)/final
 	cp $(CHANNEL_RESULTS)/6_final.def $(CHANNEL)/final/dcc_channel.def
@@ -209,9 +234,9 @@ signoff: final top-final
     own-four_state_reset_dcc_channel own-four_state_reset_dcc_top own-flat_timing own-flat_clock \
     own-cell_shares own-ir_drop_sum own-floorplan_dcc_channel own-floorplan_dcc_top
 own-signoff_dcc_channel:
-	signoff run signoff/dcc_channel.toml -j 4 --record
+	signoff run signoff/dcc_channel.toml -j 8 --record
 own-signoff_dcc_top:
-	signoff run signoff/dcc_top.toml -j 4 --record
+	signoff run signoff/dcc_top.toml -j 8 --record
 own-scan_shift_dcc_channel: scan-shift-channel
 own-scan_shift_dcc_top: scan-shift-top
 own-four_state_reset_dcc_channel: reset-x-channel

@@ -7,6 +7,13 @@ synth = "build/dcc_channel/synth/dcc_channel.v"
 def = "build/dcc_channel/final/dcc_channel.def"
 gds = "build/dcc_channel/final/dcc_channel.gds"
 
+# The ECO stage after routing may only add and resize buffers and hold
+# cells; the routed database before it is the start
+[frozen]
+start = "build/dcc_channel/route/routed.def"
+keep = ["ports", "logic", "pins", "outline"]
+reason = "the last timing and slew misses are fixed by an ECO stage on the routed database"
+
 # Modes
 [[mode]]
 name = "func"

@@ -7,6 +7,13 @@ synth = "build/dcc_top/synth/dcc_top.v"
 def = "build/dcc_top/final/dcc_top.def"
 gds = "build/dcc_top/final/dcc_top.gds"
 
+# The ECO stage after routing may only add and resize buffers and hold
+# cells; the routed database before it is the start
+[frozen]
+start = "build/dcc_top/route/routed.def"
+keep = ["ports", "logic", "pins", "outline"]
+reason = "the last timing and slew misses are fixed by an ECO stage on the routed database"
+
 # Modes
 [[mode]]
 name = "func"
