@@ -126,7 +126,7 @@ The top holds two transport chains of 256 data bits and its own ring node.
 Unit                                               Module                 Planned cells
 =================================================  =====================  ===============
 Eastbound stations (misses and writebacks), 8      ``dcc_req_station``    5,200
-Westbound stations (fills and acknowledgements), 8 ``dcc_rsp_station``    3,200
+Westbound stations (fills, acknowledgements), 8    ``dcc_rsp_station``    3,200
 East gearbox and far-memory port                   ``dcc_fm_port``        2,000
 Top ring node                                      ``dcc_ring_node``      700
 Clock trunk and hold buffers                                              900
@@ -207,11 +207,8 @@ partitions stand 11.88 um up, no whole number of either pitch.
 Pins                                            Edge    Count
 ==============================================  ======  =====
 ``axi_*``, ``ring_*``, resets, test ports       North   750
-``core_clk``, ``ring_clk``                      North,  2
-                                                middle
-                                                of the
-                                                open
-                                                stretch
+``core_clk``, ``ring_clk`` (middle of the       North   2
+open stretch)
 ``hbm_*``                                       South   632
 ``chain_e_out_*``, ``chain_w_in_*``,            East    882
 ``mem_req_*``
@@ -231,9 +228,9 @@ and 6, clock taps)
 Keep-out gap between partitions 5 and 6 (station 5       60 um
 above the keep-out)
 East channel (station 7, gearbox, far-memory port)       12 um
-North channel (clock trunk, AXI feed-through, port     12 um
+North channel (clock trunk, AXI feed-through, port       12 um
 buffers)
-South channel (HBM feed-through, port buffers)          12 um
+South channel (HBM feed-through, port buffers)           12 um
 =======================================================  ================
 
 With channels of 11.952 um (83 tracks) and a gap of 60.336 um, the block is
@@ -337,13 +334,23 @@ directly, and each station's channel holds two flop taps, a quarter of the
 chain slots' height above and below their middle. After the trees are
 built, each flop tap and each clock gate of the top gets a chain of delay
 buffers that brings its flops to the partitions' latency. The flow aims
-them at 218 ps after the partition pin at SS, 43 ps under the partition's
-own extracted mean (260.5 ps), because its estimates read the top's flop
-taps that much sooner against the partition pins than the extracted top
-did. In the flat run the trunk takes 350 to 358 ps and the partition's tree
-271 ps at SS, so insertion (629.6 ps) is still over its target;
-``runs/closure.rst`` gives the figures and the open disagreement between
-the view-based and the flat reading of the partitions' latency.
+them at 260 ps after the partition pin at SS, the partition's own extracted
+mean (260.5 ps), which puts them at the flat run's mean. In the flat run
+the trunk takes 339 to 346 ps and the partition's tree 266 ps at SS, so
+insertion (613.1 ps in the third pass's trial) is still over its target
+after three attempts; ``runs/closure_third_pass.rst`` gives the figures.
+
+The delay chains are BUFx2 cells, which lose more of their delay from SS
+to FF than the partitions' trees do, so the top's flops come early at FF
+against the partitions'. The partition's AXI inputs therefore carry a
+minimum delay of -10 ps, and its hold repair pads their short paths
+inside the partition, where a buffer does not delay the long ones.
+
+Both levels end with an ECO stage on the routed database
+(``flow/eco.tcl``). The partition gets a driver beside each output pin
+whose driver stands more than 80 um away, because its timing view folds
+that wire into the pin's capacitance. The top repairs slew, hold and setup
+on its own extraction, then hold in shift mode.
 
 The ring clock ``ring_clk`` (5.0 ns) is asynchronous to the core. Every
 crossing between the two goes through a ``dcc_sync`` reset by its

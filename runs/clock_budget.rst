@@ -190,3 +190,17 @@ a routed one. The SRAM clock pins' loads and the top's station trees are
 not in the test circuits. The timer's default delay calculation was used;
 sign-off's extraction of a whole routed tree was not run. The TT run was
 read only for the clusters' slew, which sign-off judges at typical.
+
+Third attempt
+-------------
+
+Sign-off's extraction reads the trunk's 0.16 um wires at the minimum
+width's resistance, about 11.8 ohm/um on a straight run and 20 ohm/um
+where the wire steps round the channel grid's via stacks, against the
+5.95 ohm/um of the double-width table above. On that resistance, stages of
+about 230 um looked faster than the 115 to 150 um ones built, so the third
+attempt built the trunk of BUFx16f SLVT at most 235 um apart. The flat
+clock report put the partition pins at 370 to 384 ps at SS, 27 to 33 ps
+later than with BUFx12f every 150 um, and the trunk went back
+(``closure_third_pass.rst``). The budgets above stay missed by 29 to 36
+ps in the trunk and 21 ps in the partition's tree (the trial of a64a5bd).

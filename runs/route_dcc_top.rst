@@ -43,7 +43,7 @@ The flat clock report of the final layouts:
 Figure                                        SS              FF              Target or plan
 ============================================  ==============  ==============  ===============
 Insertion from the block pin                  691.4 ps        497.8 ps        at most 595 ps
-Skew over 144,561 core flops and 80 SRAM pins 83.9 ps         56.8 ps         at most 100 ps
+Skew, 144,561 core flops and 80 SRAM pins     83.9 ps         56.8 ps         at most 100 ps
 Block pin to partition pins                   369.1 to 386.3  282.5 to 297.9  at most 330 ps
 Partition pin to its sinks                    304 ps          200 ps          at most 230 ps
 Spread inside a partition                     65.4 ps         40.7 ps         at most 60 ps

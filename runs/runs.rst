@@ -29,7 +29,7 @@ dcc_channel  d633ae2      global     flow        flow        flow    157% at the
 dcc_channel  a97508c      GDS        not judged  not judged  no      adjusted     0      not kept    ``closure``
                                                                      only
 dcc_top      d6d6168      global     flow        flow        flow    none         no     not kept    ``closure``
-                          route      only        only        only                 access
+                          route      only        only        only                 entry
 dcc_top      a66bff4      GDS        not judged  not judged  no      2 adjusted   0      not kept    ``closure``
                                                                      tracks
 dcc_channel  36748bc      GDS        -4.2        -7.9        met     adjusted     0      12,096      ``closure``
@@ -40,6 +40,11 @@ dcc_channel  68400b8      GDS        met         0           met     adjusted   
                                                                      only
 dcc_top      68400b8      GDS        met         0           -18.5   2 adjusted   0      see record  ``closure``
                                                                      tracks
+dcc_top      (trial)      GDS        +1.5        0           -2.4    not judged   0      not kept    ``closure_third_pass``
+dcc_top      (trial)      GDS        -9.8        -45.8       -14.0   not judged   not    not kept    ``closure_third_pass``
+                                                                                  kept
+dcc_channel  a64a5bd      GDS        +24.0       0           +10.2   not judged   0      not kept    ``closure_third_pass``
+dcc_top      a64a5bd      GDS        +2.7        0           +2.9    not judged   0      not kept    ``closure_third_pass``
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
 
 The run at f57b85b follows three RTL and constraint changes after c9d2b67
