@@ -339,7 +339,10 @@ Ring            2,000 ps    3,000 ps
 The partition is closed to the budgets below, which ``make handoff`` reads
 from its constraints in each mode (``port_budgets.txt``). Each is an input
 and output delay outside the partition, counted from the mean clock arrival
-at the partition's port registers, with a minimum of 0.
+at the partition's port registers, with a minimum of 0. The AXI inputs
+have a minimum of -10 ps, because the top's flops, from which the block's
+budgets count, come about that much early at FF against the partition's
+mean; the partition pads its own short AXI input paths for it.
 
 =========================  ==========  ==========  ===========================================
 Port group                 func (ps)   shift (ps)  Derivation
@@ -448,10 +451,10 @@ The hand-off gives no group for the eastbound chain, whose ports cross the
 partition through buffers and reach no register in it.
 
 The timing views publish the partition's latency, and the flow delays the
-top's own flops to the partition pin plus 218 ps
-(``CHANNEL_CLOCK_LATENCY`` in ``flow/dcc_top/config.mk``), the aim at which
-the top's timing through the views meets setup (``runs/closure.rst``). The
-flat clock report checks the tree against budgets derived from the library
+top's own flops to the partition pin plus 260 ps
+(``CHANNEL_CLOCK_LATENCY`` in ``flow/dcc_top/config.mk``), the partition's
+extracted mean, so that they stand at the flat run's mean. The flat clock
+report checks the tree against budgets derived from the library
 (``runs/clock_budget.rst``):
 
 ==========================================  ==========  ===========  ===========
