@@ -111,13 +111,11 @@ bench, coverage and mutants results come from sign-off's checks on the RTL
 as it now stands, with the partition bench of commit 59916a5
 (``build/signoff/tb_channel``) and the top bench of commit 92994d5
 (``build/signoff/tb_top``). The layout results come from the whole sign-off
-run of each level on the layouts built at 68400b8 (``build/signoff/dcc_channel``
-and ``build/signoff/dcc_top``) and from the project's own checks on the same
-layouts. The partition's whole run passes every check that applies. Every
+run of each level in the release build, one ``make signoff`` from a clean
+clone of a64a5bd (``runs/release.rst``; ``build/signoff/dcc_channel`` and
+``build/signoff/dcc_top``), and from the project's own checks in the same
+run. Both whole runs pass every check that applies (SIGNOFF PASS). Every
 miss that a run has found stands in ``signoff/pending`` with its figure.
-The top's whole run ends SIGNOFF FAIL on two checks, drc and levels;
-``runs/closure.rst`` gives both, and levels passes when run after the
-partition's run has ended.
 
 .. list-table::
    :header-rows: 1
@@ -176,12 +174,12 @@ partition's run has ended.
    * - Scan shift through every chain
      - ``make scan-shift-channel``
      - ``make scan-shift-top``
-     - Pass on the final netlists of 68400b8: nine chains each, 21,407 bits
+     - Pass on the final netlists of the release build: nine chains each, 21,407 bits
        checked at the partition and 181,325 at the top, none mismatched.
    * - Four-state reset simulation, no control output unknown after reset
      - ``make reset-x-channel``
      - ``make reset-x-top``
-     - Pass on the final netlists of 68400b8: all 20 control outputs of the
+     - Pass on the final netlists of the release build: all 20 control outputs of the
        partition and 111 of the top known for 300 cycles after reset. The
        partition's run holds ``chain_w_in_local`` low, as it holds every
        other valid input (57f6c73).
@@ -198,60 +196,56 @@ partition's run has ended.
        and 5% OCV
      - sign-off ``slack``, ``corners``, ``parasitics``
      - sign-off ``slack``, ``corners``, ``parasitics``
-     - Pass at the partition. Miss at the top (``dcc_top:slack``): hold at
-       FF 18.5 ps short at 87 endpoints and at TT 3.9 ps short at 3, all
-       AXI inputs into the partitions (``axi3_bready`` the worst), because
-       the top's flops, aimed at the partitions' latency at SS, are clocked
-       about 99 ps before the partitions' port registers at FF. Setup is
-       met at every corner.
+     - Pass at both levels in every mode and corner: the partition by
+       +24.0 ps of setup at SS and +10.2 ps of hold at FF, the top by +2.7
+       ps and +2.9 ps, after the ECO stage of each level.
    * - Flat timing across the hierarchy
      - not applicable
      - ``make own-flat_timing``
-     - Miss (``flat_timing``): setup at SS 8.3 ps short at 55 endpoints and
-       hold at FF 24.6 ps short at 463, the top's far-memory outputs. The
-       views and the flat run place the partitions' latency about 40 ps
-       apart, and the top's flops are aimed to suit the views
-       (``runs/closure.rst``).
+     - Miss (``flat_timing``): setup at SS 1.7 ps short at 2 endpoints,
+       ``axi_rdata[80]`` out of ``u_ch6`` and ``u_ch7``, paths inside the
+       partition that flat timing reads a few ps slower than the partition
+       alone. Setup at FF and hold at both corners pass in both modes
+       (``runs/closure_third_pass.rst``).
    * - Port budgets, skew at port registers, flat skew and insertion delay
      - sign-off ``clocks``
      - sign-off ``clocks``, ``make own-flat_clock``
-     - Pass at both levels (``clocks``). Miss (``flat_clock``): insertion 629.6 ps
-       at SS against 595, with the trunk and the partition's tree both over
-       their budgets. Skew 81.3 ps at SS and 73.6 ps at FF meets its
-       100 ps.
+     - Pass at both levels (``clocks``). Miss (``flat_clock``): insertion 613.1 ps
+       at SS against 595 after three attempts, with the trunk and the
+       partition's tree both over their budgets. Skew 71.6 ps at SS and 58.3
+       ps at FF meets its 100 ps.
    * - Slew, capacitance and fanout
      - sign-off ``electrical``
      - sign-off ``electrical``
-     - Pass at the partition. Miss at the top (``dcc_top:electrical``): 16
-       pins over the 320 ps slew limit at SS, the worst 333.7 ps on
-       ``u_ch1/axi_rdata[244]`` into its port buffer.
+     - Pass at both levels. The partition's ECO stage drives each output
+       whose driver stood over 80 um from its pin from beside the pin, which
+       removed the top's 16 slew misses on ``axi_rdata[244]``.
    * - Placement, routing, antennas, power grid and static IR drop
      - sign-off ``placement``, ``routing``, ``antenna``, ``grid``, ``ir``,
        and ``make own-ir_drop_sum`` for both levels together
      - the same
      - Pass at both levels in ``placement``, ``routing``, ``grid`` and
        ``ir``. The kit has no antenna rules, so ``antenna`` does not apply.
-       The worst static drops are 0.54% (VDD) and 0.52% (VSS) at the
-       partition and 1.12% and 0.97% at the top. ``make own-ir_drop_sum``
-       passes: 1.65% on VDD and 1.49% on VSS for both levels together.
+       The worst static drops are 0.75% (VDD) and 0.63% (VSS) at the
+       partition and 1.13% and 1.01% at the top. ``make own-ir_drop_sum``
+       passes: 1.88% on VDD and 1.64% on VSS for both levels together.
    * - DRC and LVS
      - sign-off ``drc``, ``lvs``
      - sign-off ``drc``, ``lvs``
-     - LVS passes at both levels. DRC passes at the partition, on the 58
-       of its 290 windows that sign-off draws. Miss at the top
-       (``dcc_top:drc``): 53,214 V6 spacing markers in the channel grid's
-       via stacks, on 571 of its 2,852 windows.
+     - LVS and DRC pass at both levels. The top's 53,214 V6 spacing
+       markers of the second pass went with a cut pitch on its channel
+       grid's M2-to-M7 via stacks.
    * - Hold buffers, SLVT share and utilization
      - ``make own-cell_shares``
      - ``make own-cell_shares``
-     - Pass on the final layouts of 68400b8: hold buffers 1.93% and SLVT
-       cells 11.16% of the flat cell area, and the partition's utilization
+     - Pass on the final layouts of the release build: hold buffers 1.77%
+       and SLVT cells 11.61% of the flat cell area, and the partition's utilization
        54.9% on its floorplan (61.1% routed, reported only).
    * - Floorplan and scan targets (keep-outs, pin sides, macro orientation,
        chains, layers)
      - ``make check-floorplan``
      - ``make check-top-floorplan``
-     - Pass on the placed layouts of 68400b8, and checked in CI on every
+     - Pass on the placed layouts of the release build, and checked in CI on every
        landing.
    * - Protocol model checked before its RTL, each counterexample a test
      - ``make model``, and the ``collisions`` run
@@ -277,9 +271,9 @@ reach every line and branch. Its mutants check catches 29 of 30 and 18 of
 20. The three survivors only change timing or hold a valid that is already
 held, and ``runs/mutants.rst`` explains each. The bench has changed since
 that run (1657254) only in its port check, which now lets the sweep's last
-block wait in the link's output register. Both whole sign-off runs on
-68400b8 ran the current benches, and every bench run passed there with the
-same figures. The partition's whole run also repeats the coverage and the
+block wait in the link's output register. Both whole sign-off runs of
+the release build ran the current benches, and every bench run passed there
+with the same figures. The partition's whole run also repeats the coverage and the
 mutants result.
 
 Checks that the top bench makes were each seen to fail once on a bad input,

@@ -137,3 +137,70 @@ partition layout (its AXI minimum at -10 ps), the partition's tree takes
 three attempts (the designed tree of the second pass, the budgets derived
 from the library, and this one) the target stays missed and is listed in
 ``signoff/pending``.
+
+Whole runs
+----------
+
+``make signoff`` ran once from a clean clone of a64a5bd, with the pending
+list of acc9d0f taken in before the top's run began (no input of the
+layouts changed between the two; ``release.rst`` gives the run). The flow
+with 8 threads gave the same layouts as the trials: the same ECO cell
+counts (partition 42 added and 15 resized, with 7 output drivers; top 4
+added and 9 resized, none in the shift session) and the same slack.
+
+The partition's whole run ends::
+
+    SIGNOFF PASS dcc_channel: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and the top's::
+
+    PASS  drc          3 of 3 items passed, 3769 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS dcc_top: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=================================  ====================  ====================
+Figure                             dcc_channel           dcc_top
+=================================  ====================  ====================
+Setup, worst of SS, TT and FF      +24.0 ps (SS)         +2.7 ps (SS)
+Hold, worst of SS, TT and FF       +10.2 ps (FF)         +2.9 ps (FF)
+Slew over the limit                none                  none
+DRC markers                        none                  none (53,214 before)
+Static IR drop, VDD and VSS        0.75% and 0.63%       1.13% and 1.01%
+Placed cells                       67,122                48,887
+Mutants caught, all and control    29 of 30, 18 of 20    29 of 30, 20 of 20
+ECO compared with its start        ``frozen`` passes     ``frozen`` passes
+=================================  ====================  ====================
+
+The project's own checks in the same run::
+
+    flat setup func slow: WNS -1.7 ps, TNS -2.6 ps, endpoints failing 2
+    flat hold func fast: WNS 9.7 ps, TNS 0.0 ps, endpoints failing 0
+    flat setup shift slow: WNS 9.9 ps, TNS 0.0 ps, endpoints failing 0
+    flat clock func slow: insertion 613.1 ps (at most 595), skew 71.6 ps (at most 100), earliest sink 541.6 ps
+    flat clock func slow: top flops 573.3 to 613.1 ps, spread 39.8 ps, mean -1.1 ps against the partitions' sinks
+    cell shares flat (8 x dcc_channel and dcc_top): 585863 cells, 101499.3 um2; hold buffers 21539 cells, 1797.4 um2, 1.77% of cell area (under 10%); SLVT 67999 cells, 11.61% (at most 28%)
+    ir drop VDD: partition 0.750% + top 1.127% = 1.877% (at most 3%)
+
+=============================  ====================  ====================
+Flat figure                    Second pass           This pass
+=============================  ====================  ====================
+Setup at SS                    -8.3 ps (55)          -1.7 ps (2)
+Hold at FF                     -24.6 ps (463)        +9.7 ps
+Insertion at SS                629.6 ps              613.1 ps
+Skew at SS and FF              81.3 and 73.6 ps      71.6 and 58.3 ps
+Top's flops against the mean   41.9 ps early         1.1 ps early
+Hold buffers, flat             1.93%                 1.77%
+SLVT cells, flat               11.16%                11.61%
+=============================  ====================  ====================
+
+Both levels are signed off by the command. The block is not, because two
+of the project's own checks still fail: flat setup at SS misses by 1.7 ps
+at ``axi_rdata[80]`` out of ``u_ch6`` and by 1.0 ps out of ``u_ch7``,
+paths inside the partition that flat timing reads a few ps slower than the
+partition alone, and the insertion delay stays 18 ps over its target after
+three attempts. The top's own hold buffers are 11.3% of the top's cell
+area, which the target does not judge (it takes the flat share, 1.77%).
+The pictures in ``runs/`` (``dcc_top_route.png``, ``dcc_top_small.png``,
+``dcc_channel_route.png`` and ``dcc_top_density.png``) were drawn from
+this run's final DEFs by ``flow/dcc_top/picture.tcl``,
+``scripts/picture.tcl`` and ``scripts/congestion_map.py``.

@@ -43,8 +43,8 @@ dcc_top      68400b8      GDS        met         0           -18.5   2 adjusted 
 dcc_top      (trial)      GDS        +1.5        0           -2.4    not judged   0      not kept    ``closure_third_pass``
 dcc_top      (trial)      GDS        -9.8        -45.8       -14.0   not judged   not    not kept    ``closure_third_pass``
                                                                                   kept
-dcc_channel  a64a5bd      GDS        +24.0       0           +10.2   not judged   0      not kept    ``closure_third_pass``
-dcc_top      a64a5bd      GDS        +2.7        0           +2.9    not judged   0      not kept    ``closure_third_pass``
+dcc_channel  a64a5bd      GDS        +24.0       0           +10.2   not judged   0      11,854      ``closure_third_pass``
+dcc_top      a64a5bd      GDS        +2.7        0           +2.9    not judged   0      6,669       ``closure_third_pass``
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
 
 The run at f57b85b follows three RTL and constraint changes after c9d2b67
