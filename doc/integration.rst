@@ -9,13 +9,16 @@ clock it, bring it up and test it, and what the partition promises if you
 reuse it on its own. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the structure in ``doc/plan.rst``.
 
-The figures below come from the hand-off of the layouts built at commit
-68400b8: the partition's and the top's final databases, the parasitics from
-their sign-off extraction, and ``make handoff`` run on them. Each table names
-the hand-off file or the run that it comes from, and ``runs/closure.rst``
-gives the runs that led to these layouts. Where the hand-off has no figure,
-the text says that it was not measured. The block is not signed off (see the
-README and ``signoff/pending``).
+The figures below come from the hand-off of the release build
+(``runs/release.rst``): one ``make signoff`` from a clean clone of commit
+a64a5bd, with the partition's and the top's final databases, the
+parasitics from their sign-off extraction, and ``make handoff`` run on
+them. Each table names the hand-off file or the run that it comes from,
+and ``runs/closure_third_pass.rst`` gives the runs that led to these
+layouts. Where the hand-off has no figure, the text says that it was not
+measured. Both levels end SIGNOFF PASS; the block is not signed off as a
+whole, because flat setup and the insertion delay miss (see the README and
+``signoff/pending``).
 
 Hand-off views
 --------------
@@ -167,13 +170,14 @@ drops:
 ========  ===============  ===========  ===========
 Rail      Partition        Top          Sum
 ========  ===============  ===========  ===========
-VDD       0.54%            1.12%        1.66%
-VSS       0.52%            0.97%        1.49%
+VDD       0.75%            1.13%        1.88%
+VSS       0.63%            1.01%        1.64%
 ========  ===============  ===========  ===========
 
 The sum adds the worst drop of each level, so it overstates the drop at
 any one cell, because the two worst points need not coincide. ``make own-ir_drop_sum`` adds them from the
-runs' reports and had not been run on these layouts when this was written.
+runs' reports; in the release build it gives 1.877% on VDD and 1.642% on
+VSS.
 
 For IR analysis each 64x256 macro takes 2.0 mW and each 128x64 macro
 1.2 mW. The block holds 16 and 32 of them.
@@ -201,12 +205,12 @@ views carry the insertion delay, and the flat clock report measures it
 ==============================================  ==============  ==============  ===============
 Figure                                          SS              FF              Target
 ==============================================  ==============  ==============  ===============
-Insertion, block pin to the latest sink         629.6 ps        465.7 ps        at most 595 ps
-Earliest sink                                   548.3 ps        392.1 ps
-Skew over 145,797 core flops and 80 SRAM pins   81.3 ps         73.6 ps         at most 100 ps
+Insertion, block pin to the latest sink         613.1 ps        449.7 ps        at most 595 ps
+Earliest sink                                   541.6 ps        391.4 ps
+Skew over 145,797 core flops and 80 SRAM pins   71.6 ps         58.3 ps         at most 100 ps
 ==============================================  ==============  ==============  ===============
 
-Insertion misses its target at SS by 34.6 ps, so the block is late against
+Insertion misses its target at SS by 18.1 ps, so the block is late against
 a chip tree balanced to 595 ps. Every crossing between the clocks goes
 through a synchronizer or a four-phase handshake, and each level bounds it
 to 943 ps with ``set_max_delay -ignore_clock_latency``. Your tree needs no
@@ -373,29 +377,29 @@ Worst over the eight copies, from ``build/handoff/port_budgets.txt``:
 =========================  ======  ========  ==========  ===========  ===============================
 Group                      Side    Budget    Implied     Headroom     Worst pin
 =========================  ======  ========  ==========  ===========  ===============================
-AXI                        in      530       623.7       -93.7        ``u_ch5/axi_awid[0]``
-AXI                        out     530       604.3       -74.3        ``u_ch5/axi_rdata[44]``
-HBM                        in      440       546.6       -106.6       ``u_ch5/hbm_rx_data[108]``
-HBM                        out     440       532.8       -92.8        ``u_ch5/hbm_tx_read_index[1]``
-``mem_req_*``              in      471.5     1,600.7     -1,129.2     ``u_ch7/mem_req_ready``
-``mem_req_*``              out     471.5     419.5       52.0         ``u_ch0/mem_req_valid``
-``chain_e_*``              in      300       1,589.5     -1,289.5     ``u_ch7/chain_e_out_ready``
-``chain_e_*``              out     300       512.9       -212.9       ``u_ch2/chain_e_out_valid``
-``chain_w_*``              in      300       259.8       40.2         ``u_ch7/chain_w_in_data[17]``
-``chain_w_*``              out     300       474.6       -174.6       ``u_ch1/chain_w_out_valid``
+AXI                        in      530       663.5       -133.5       ``u_ch5/axi_araddr[15]``
+AXI                        out     530       562.1       -32.1        ``u_ch3/axi_rdata[42]``
+HBM                        in      440       615.0       -175.0       ``u_ch5/hbm_rx_data[229]``
+HBM                        out     440       458.4       -18.4        ``u_ch3/hbm_tx_data[200]``
+``mem_req_*``              in      471.5     1,915.6     -1,444.1     ``u_ch7/mem_req_ready``
+``mem_req_*``              out     471.5     379.0       92.5         ``u_ch5/mem_req_last``
+``chain_e_*``              in      300       1,898.6     -1,598.6     ``u_ch7/chain_e_out_ready``
+``chain_e_*``              out     300       461.9       -161.9       ``u_ch5/chain_e_out_valid``
+``chain_w_*``              in      300       326.5       -26.5        ``u_ch7/chain_w_in_data[140]``
+``chain_w_*``              out     300       449.5       -149.5       ``u_ch1/chain_w_out_valid``
 =========================  ======  ========  ==========  ===========  ===============================
 
-Only the ``mem_req_*`` outputs and the ``chain_w_*`` inputs stay within
-their budgets on this measure. Note that it joins the two readings of the
-boundary that ``runs/closure.rst`` finds about 40 ps apart: the top's
-session places the partition pins 11.1 ps earlier than the flat report
-(339.1 to 347.2 ps against 350.2 to 358.3 ps). The two ready inputs of
-``u_ch7`` arrive more than a period after the partition's mean, while the
-top's slow session reports 282.3 ps (``mem_req_ready``) and 185.4 ps
-(``chain_e_out_ready``) of setup slack at them, so those two figures do not
-describe a failing path. Neither they nor the other excesses have been
-traced further. Ring ports (on ``ring_clk``) and the scan ends are not
-measured.
+Only the ``mem_req_*`` outputs stay within their budget on this measure,
+while the top's sign-off, which times the same paths through the
+partition's views, passes at every corner. The measure joins two readings
+of the boundary: the top's view session places the partition pins about
+10 ps earlier than the flat report (329.5 to 335.9 ps against 339.4 to
+345.8 ps), and the arrival at a pin is set against the copy's mean flop
+arrival, not against the registers that capture it. Its excesses have not
+been traced path by path, so they are not known to be failing paths; the
+two ready inputs of ``u_ch7``, which arrive more than a period after the
+partition's mean, are not. Ring ports (on ``ring_clk``) and the scan ends
+are not measured.
 
 Clock-latency budget
 --------------------
@@ -403,17 +407,17 @@ Clock-latency budget
 The partition's own tree takes its ``core_clk`` pin to every flop and SRAM
 clock pin. Its figures, from the flat clock report through
 ``build/handoff/clock_latency_budget.txt``, agree in all eight copies
-within 1.7 ps at SS and 1.0 ps at FF. The table gives the range over the
+within 1.6 ps at SS and 1.2 ps at FF. The table gives the range over the
 copies:
 
 ========================================  ================  ================
 Figure                                    SS (ps)           FF (ps)
 ========================================  ================  ================
-Pin to flops, minimum                     230.7 to 232.5    156.8 to 157.8
-Pin to flops, mean                        246.2 to 247.9    171.9 to 172.9
-Pin to flops, maximum                     269.7 to 271.4    193.0 to 194.0
-Pin to SRAM clock pins                    204.7 to 220.9    138.9 to 152.4
-Top's arrival at the eight partition      350.2 to 358.3    263.9 to 272.0
+Pin to flops, minimum                     228.4 to 230.0    155.6 to 156.7
+Pin to flops, mean                        247.7 to 249.3    172.2 to 173.3
+Pin to flops, maximum                     264.4 to 266.0    187.6 to 188.8
+Pin to SRAM clock pins                    202.2 to 223.4    137.0 to 161.1
+Top's arrival at the eight partition      339.4 to 345.8    254.4 to 260.9
 pins (block pin to partition pin)
 ========================================  ================  ================
 
@@ -424,12 +428,12 @@ the mean of its feeding registers:
 ============================================  ==========  ==========
 SRAM clock pin                                SS (ps)     FF (ps)
 ============================================  ==========  ==========
-``u_staging.g_sram[0]`` ``clk``               40.7        22.3
-``u_staging.g_sram[1]`` ``clk``               36.3        21.3
-``u_victim.g_rf[0]`` ``wclk``, ``rclk``       36.5, 40.9  28.1, 28.6
-``u_victim.g_rf[1]`` ``wclk``, ``rclk``       24.8, 30.9  19.4, 21.5
-``u_victim.g_rf[2]`` ``wclk``, ``rclk``       29.6, 33.8  24.1, 24.6
-``u_victim.g_rf[3]`` ``wclk``, ``rclk``       36.5, 42.7  31.1, 33.4
+``u_staging.g_sram[0]`` ``clk``               29.7        12.9
+``u_staging.g_sram[1]`` ``clk``               26.5        21.7
+``u_victim.g_rf[0]`` ``wclk``, ``rclk``       33.9, 39.1  26.1, 29.1
+``u_victim.g_rf[1]`` ``wclk``, ``rclk``       40.2, 44.7  31.4, 34.5
+``u_victim.g_rf[2]`` ``wclk``, ``rclk``       41.0, 43.1  31.6, 32.8
+``u_victim.g_rf[3]`` ``wclk``, ``rclk``       46.4, 52.2  37.1, 40.5
 ============================================  ==========  ==========
 
 The port budgets count from the mean clock arrival at the port registers,
@@ -440,11 +444,11 @@ outputs through any logic) against that mean, positive when later:
 =========================  ==========  ==========  ===========
 Group                      SS (ps)     FF (ps)     Registers
 =========================  ==========  ==========  ===========
-AXI                        -1.0        -1.5        1,236
-HBM                        -0.2        -0.7        1,242
-``mem_req_*``              -2.6        -2.2        345
-``chain_w_*``              -1.6        -1.9        263
-Test                       -0.8        -0.5        18
+AXI                        -1.0        -0.7        1,260
+HBM                        +3.3        +2.2        1,247
+``mem_req_*``              -3.3        -2.5        357
+``chain_w_*``              +0.6        +0.6        263
+Test                       -2.3        -1.9        18
 =========================  ==========  ==========  ===========
 
 The hand-off gives no group for the eastbound chain, whose ports cross the
@@ -460,18 +464,20 @@ report checks the tree against budgets derived from the library
 ==========================================  ==========  ===========  ===========
 Budget                                      Limit       SS           FF
 ==========================================  ==========  ===========  ===========
-Block pin to every partition pin            310 ps      358.3 ps     272.0 ps
-Spread of the partition pins                20 ps       8.1 ps       8.1 ps
-Partition pin to its latest sink            245 ps      271.4 ps     194.0 ps
-Skew within a partition                     60 ps       65.0 ps      54.1 ps
-Top's flops against the partitions' mean    20 ps       41.9 ps      37.4 ps
+Block pin to every partition pin            310 ps      345.8 ps     260.9 ps
+Spread of the partition pins                20 ps       6.4 ps       6.5 ps
+Partition pin to its latest sink            245 ps      265.9 ps     188.8 ps
+Skew within a partition                     60 ps       62.2 ps      50.7 ps
+Top's flops against the partitions' mean    20 ps       1.1 ps       12.0 ps
 ==========================================  ==========  ===========  ===========
 
-At SS the trunk is 40 to 48 ps and the partition's tree 26 ps over its
-budget, which is why insertion misses its target. The top's flops (548.3 to
-588.9 ps at SS) are clocked 41.9 ps before the partitions' mean in the flat
-report, because the views and the flat report place the partitions'
-latency about 40 ps apart.
+At SS the trunk is 29 to 36 ps and the partition's tree 21 ps over its
+budget, which is why insertion misses its target after three attempts
+(``runs/closure_third_pass.rst``). The top's flops (573.3 to 613.1 ps at
+SS) stand 1.1 ps before the partitions' mean at SS and 12.0 ps before it
+at FF, since their delay chains of BUFx2 cells lose more delay from SS to
+FF than the partitions' trees do. The partition's AXI inputs carry their
+-10 ps minimum for that reason.
 
 Flat timing
 -----------
@@ -482,15 +488,14 @@ copy and every loaded net annotated (``build/handoff/flat/timing_*.log``):
 ==================  =================  =================
 Mode and corner     Setup              Hold
 ==================  =================  =================
-``func``, SS        -8.3 ps (55)       +14.7 ps
-``func``, FF        +150.3 ps          -24.6 ps (463)
-``shift``, SS       +164.7 ps          +14.7 ps
-``shift``, FF       +800.4 ps          -24.6 ps (463)
+``func``, SS        -1.7 ps (2)        +29.1 ps
+``func``, FF        +152.1 ps          +9.7 ps
+``shift``, SS       +9.9 ps            +25.9 ps
+``shift``, FF       +797.7 ps          +7.6 ps
 ==================  =================  =================
 
-The worst setup endpoint at SS is in the top, from ``fm_rsp_id[4]`` into
-``u_rsp_station7`` (-8.3 ps). The worst paths into the partitions are AXI
-and HBM inputs of ``u_ch5``, up to 6.6 ps short. The hold misses at FF are
-the top's far-memory outputs (``fm_req_data[92]`` the worst), launched by
-the top's flops, which are clocked early in the flat view. Both stay open
-(``signoff/pending``).
+The two setup misses at SS are the partitions' ``axi_rdata[80]`` outputs
+of ``u_ch6`` (-1.7 ps) and ``u_ch7`` (-1.0 ps), on paths inside the
+partition that flat timing reads a few ps slower than the partition alone,
+where they pass. Hold passes at both corners in both modes. The setup miss
+stays open (``signoff/pending``).
