@@ -337,7 +337,7 @@ buffers that brings its flops to the partitions' latency. The flow aims
 them at 260 ps after the partition pin at SS, the partition's own extracted
 mean (260.5 ps), which puts them at the flat run's mean. In the flat run
 the trunk takes 339 to 346 ps and the partition's tree 266 ps at SS, so
-insertion (613.1 ps in the third pass's trial) is still over its target
+insertion (613.1 ps in the release build) is still over its target
 after three attempts; ``runs/closure_third_pass.rst`` gives the figures.
 
 The delay chains are BUFx2 cells, which lose more of their delay from SS

@@ -64,3 +64,14 @@ Results
 
 The figures are in ``closure_third_pass.rst`` and the README's targets
 table, each from this run.
+
+``make handoff`` then ran in 4 min 57 s and read every view back::
+
+    handoff check: 26 views present
+    read-back views: PASS
+    handoff check: PASS
+    make handoff: build/handoff holds 36 files
+
+Its flat reports repeat the flat figures of ``make signoff`` (flat clock
+FAILED at SS on insertion, flat timing FAILED at SS on the two setup
+misses, every other corner and mode PASS).
