@@ -75,3 +75,18 @@ table, each from this run.
 Its flat reports repeat the flat figures of ``make signoff`` (flat clock
 FAILED at SS on insertion, flat timing FAILED at SS on the two setup
 misses, every other corner and mode PASS).
+
+Release bars
+------------
+
+After the hand-off, ``signoff run signoff/NAME.toml --release`` ran at
+each level on the same build, each with 6 jobs and its own ``--out``, side
+by side:
+
+::
+
+    SIGNOFF PASS dcc_channel: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcc_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+The partition's run took 37 min 56 s and the top's 82 min 7 s. Each also
+passed ``record``, which compares its figures with ``runs/signoff.csv``.

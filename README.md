@@ -87,8 +87,8 @@ both levels' flows with their ECO stages, the constraints by mode, the
 sign-off configurations, and the hand-off views that `make handoff` builds
 (`doc/integration.rst`). Both levels end SIGNOFF PASS. Open: flat setup at
 SS by 1.7 ps at two endpoints and the insertion delay at 613.1 ps, both in
-`signoff/pending`; the results of `signoff run --release` at each level are
-in `runs/release.rst`.
+`signoff/pending`. `signoff run --release` passes at both levels on the
+same build (`runs/release.rst`).
 
 ## Documents
 
