@@ -94,23 +94,27 @@ $(CHANNEL)/route.done: $(CHANNEL)/route.sha
 
 # ECO on the routed database: a driver beside every output pin whose
 # driver stands farther than 80 um from it, then slew and hold at both
-# corners on the extracted wires. It writes the database that the final
-# stage reads, and the routed start as DEF for sign-off's comparison.
+# corners on the extracted wires, with the AXI outputs aimed 15 ps inside
+# their budget (constraints/dcc_channel_eco.sdc). It writes the database
+# that the final stage reads, and the routed start as DEF for sign-off's
+# comparison.
 FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
     DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 # The cells that the flow's settings bar, barred in the ECO too
 ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 CHANNEL_ECO_SETTINGS := ECO_DONT_USE="$(ECO_DONT_USE)" ECO_TOP_LAYER=M6 ECO_HOLD_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_PORT_REACH=80 ECO_PORT_BUFFER=BUFx4_ASAP7_75t_SL
 
+CHANNEL_ECO_SDC := constraints/dcc_channel.sdc constraints/dcc_channel_eco.sdc
+
 eco: $(CHANNEL)/eco.done
 
 $(CHANNEL)/eco.sha: $(CHANNEL)/route.done FORCE
-	@$(call stamp,$@,$(CHANNEL)/route.sha flow/eco.tcl constraints/dcc_channel.sdc,$(CHANNEL_ECO_SETTINGS) $(FILL_CELLS))
+	@$(call stamp,$@,$(CHANNEL)/route.sha flow/eco.tcl $(CHANNEL_ECO_SDC),$(CHANNEL_ECO_SETTINGS) $(FILL_CELLS))
 
 $(CHANNEL)/eco.done: $(CHANNEL)/eco.sha
 	$(call layout_session,flow/eco.tcl,$(CHANNEL)/eco.log,\
 	    ECO_INPUT=$(CHANNEL)/route/routed.odb ECO_OUTPUT=$(CHANNEL_RESULTS)/5_route.odb \
-	    ECO_START=$(CHANNEL)/route/routed.def ECO_DIR=$(CHANNEL)/eco ECO_SDC=constraints/dcc_channel.sdc \
+	    ECO_START=$(CHANNEL)/route/routed.def ECO_DIR=$(CHANNEL)/eco ECO_SDC="$(CHANNEL_ECO_SDC)" \
 	    $(CHANNEL_ECO_SETTINGS) FILL_CELLS="$(FILL_CELLS)")
 	@grep -E "^(ECO|worst slack)" $(CHANNEL)/eco.log
 	touch $@

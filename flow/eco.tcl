@@ -44,7 +44,9 @@ if {[info exists ::env(ECO_START)]} {
 # flow's constraints, opens paths of its own in shift.
 set ::clock_tree_built 1
 set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
-read_sdc $::env(ECO_SDC)
+foreach sdc $::env(ECO_SDC) {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires with the kit's rules, which sign-off uses too
