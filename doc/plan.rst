@@ -336,9 +336,10 @@ built, each flop tap and each clock gate of the top gets a chain of delay
 buffers that brings its flops to the partitions' latency. The flow aims
 them at 260 ps after the partition pin at SS, the partition's own extracted
 mean (260.5 ps), which puts them at the flat run's mean. In the flat run
-the trunk takes 339 to 346 ps and the partition's tree 266 ps at SS, so
-insertion (613.1 ps in the release build) is still over its target
-after three attempts; ``runs/closure_third_pass.rst`` gives the figures.
+the trunk takes 338 to 351 ps and the partition's tree 266 ps at SS, so
+insertion (617.1 ps in the release build) is still over its target after
+three attempts; ``runs/closure_third_pass.rst`` and
+``runs/closure_axi_outputs.rst`` give the figures.
 
 The delay chains are BUFx2 cells, which lose more of their delay from SS
 to FF than the partitions' trees do, so the top's flops come early at FF
@@ -351,6 +352,15 @@ Both levels end with an ECO stage on the routed database
 whose driver stands more than 80 um away, because its timing view folds
 that wire into the pin's capacitance. The top repairs slew, hold and setup
 on its own extraction, then hold in shift mode.
+
+Each ECO aims the AXI outputs inside their budget, 15 ps in the partition
+and 60 ps at the top (``constraints/dcc_channel_eco.sdc`` and
+``constraints/dcc_top_eco.sdc``). The top's own timing reads these
+outputs 52 to 56 ps kinder than flat timing, because its budgets count
+from a register clocked later than the flat mean, so without the top's
+aim its repair leaves slow port buffers that only the flat run sees
+(``runs/closure_axi_outputs.rst``). The other ports keep their budgets,
+so the AXI inputs keep their hold margin at FF.
 
 The ring clock ``ring_clk`` (5.0 ns) is asynchronous to the core. Every
 crossing between the two goes through a ``dcc_sync`` reset by its

@@ -110,7 +110,7 @@ the synthesis, layout, simulation and equivalence tools named in
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks at both levels; the partition through placement with its floorplan, slack, SLVT, equivalence and early checks; and the top placed on the placed partition's views, with its early check. Each check that fails must be listed in `signoff/pending` |
 | `make final` | The partition to GDS: synthesis, floorplan, placement, clock tree, routing, the ECO stage and the final stage |
-| `make eco`, `make top-eco` | The ECO stage of each level on its routed database (`flow/eco.tcl`): output drivers in the partition, slew, hold and setup at the top |
+| `make eco`, `make top-eco` | The ECO stage of each level on its routed database (`flow/eco.tcl`): output drivers in the partition, slew, hold and setup at the top, and the AXI outputs aimed inside their budgets (`constraints/*_eco.sdc`) |
 | `make top-final` | The top to GDS, on the routed partition's abstract and views |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off run of each, and the project's own checks: scan shift and four-state reset simulations, flat timing and the flat clock report, cell shares, the IR drop sum and the floorplan checks |
 | `make handoff` | After `make signoff`: the hand-off views in `build/handoff`, the block's GDS, abstract and slow, fast and typical timing views, both levels' netlists and parasitics, and the constraints by mode |
