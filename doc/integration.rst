@@ -10,15 +10,16 @@ reuse it on its own. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the structure in ``doc/plan.rst``.
 
 The figures below come from the hand-off of the release build
-(``runs/release.rst``): one ``make signoff`` from a clean clone of commit
-a64a5bd, with the partition's and the top's final databases, the
-parasitics from their sign-off extraction, and ``make handoff`` run on
-them. Each table names the hand-off file or the run that it comes from,
-and ``runs/closure_third_pass.rst`` gives the runs that led to these
-layouts. Where the hand-off has no figure, the text says that it was not
-measured. Both levels end SIGNOFF PASS; the block is not signed off as a
-whole, because flat setup and the insertion delay miss (see the README and
-``signoff/pending``).
+(``runs/release.rst``): one ``make signoff`` from an empty build folder in
+a fresh checkout of commit 6feefc1, with the partition's and the top's
+final databases, the parasitics from their sign-off extraction, and
+``make handoff`` run on them. Each table names the hand-off file or the
+run that it comes from, and ``runs/closure_third_pass.rst`` and
+``runs/closure_axi_outputs.rst`` give the runs that led to these layouts.
+Where the hand-off has no figure, the text says that it was not measured.
+Both levels end SIGNOFF PASS and flat timing passes; the block is not
+signed off as a whole, because the insertion delay misses (see the README
+and ``signoff/pending``).
 
 Hand-off views
 --------------
@@ -170,14 +171,14 @@ drops:
 ========  ===============  ===========  ===========
 Rail      Partition        Top          Sum
 ========  ===============  ===========  ===========
-VDD       0.75%            1.13%        1.88%
-VSS       0.63%            1.01%        1.64%
+VDD       0.75%            1.08%        1.83%
+VSS       0.63%            0.88%        1.51%
 ========  ===============  ===========  ===========
 
 The sum adds the worst drop of each level, so it overstates the drop at
-any one cell, because the two worst points need not coincide. ``make own-ir_drop_sum`` adds them from the
-runs' reports; in the release build it gives 1.877% on VDD and 1.642% on
-VSS.
+any one cell, because the two worst points need not coincide.
+``make own-ir_drop_sum`` adds them from the runs' reports; in the release
+build it gives 1.829% on VDD and 1.507% on VSS.
 
 For IR analysis each 64x256 macro takes 2.0 mW and each 128x64 macro
 1.2 mW. The block holds 16 and 32 of them.
@@ -205,12 +206,12 @@ views carry the insertion delay, and the flat clock report measures it
 ==============================================  ==============  ==============  ===============
 Figure                                          SS              FF              Target
 ==============================================  ==============  ==============  ===============
-Insertion, block pin to the latest sink         613.1 ps        449.7 ps        at most 595 ps
-Earliest sink                                   541.6 ps        391.4 ps
-Skew over 145,797 core flops and 80 SRAM pins   71.6 ps         58.3 ps         at most 100 ps
+Insertion, block pin to the latest sink         617.1 ps        454.2 ps        at most 595 ps
+Earliest sink                                   540.0 ps        390.3 ps
+Skew over 145,797 core flops and 80 SRAM pins   77.1 ps         63.9 ps         at most 100 ps
 ==============================================  ==============  ==============  ===============
 
-Insertion misses its target at SS by 18.1 ps, so the block is late against
+Insertion misses its target at SS by 22.1 ps, so the block is late against
 a chip tree balanced to 595 ps. Every crossing between the clocks goes
 through a synchronizer or a four-phase handshake, and each level bounds it
 to 943 ps with ``set_max_delay -ignore_clock_latency``. Your tree needs no
@@ -377,24 +378,24 @@ Worst over the eight copies, from ``build/handoff/port_budgets.txt``:
 =========================  ======  ========  ==========  ===========  ===============================
 Group                      Side    Budget    Implied     Headroom     Worst pin
 =========================  ======  ========  ==========  ===========  ===============================
-AXI                        in      530       663.5       -133.5       ``u_ch5/axi_araddr[15]``
-AXI                        out     530       562.1       -32.1        ``u_ch3/axi_rdata[42]``
-HBM                        in      440       615.0       -175.0       ``u_ch5/hbm_rx_data[229]``
-HBM                        out     440       458.4       -18.4        ``u_ch3/hbm_tx_data[200]``
-``mem_req_*``              in      471.5     1,915.6     -1,444.1     ``u_ch7/mem_req_ready``
-``mem_req_*``              out     471.5     379.0       92.5         ``u_ch5/mem_req_last``
-``chain_e_*``              in      300       1,898.6     -1,598.6     ``u_ch7/chain_e_out_ready``
-``chain_e_*``              out     300       461.9       -161.9       ``u_ch5/chain_e_out_valid``
-``chain_w_*``              in      300       326.5       -26.5        ``u_ch7/chain_w_in_data[140]``
-``chain_w_*``              out     300       449.5       -149.5       ``u_ch1/chain_w_out_valid``
+AXI                        in      530       661.2       -131.2       ``u_ch3/axi_awaddr[16]``
+AXI                        out     530       555.0       -25.0        ``u_ch1/axi_rdata[42]``
+HBM                        in      440       603.3       -163.3       ``u_ch3/hbm_rx_data[229]``
+HBM                        out     440       451.7       -11.7        ``u_ch1/hbm_tx_data[200]``
+``mem_req_*``              in      471.5     1,903.7     -1,432.2     ``u_ch7/mem_req_ready``
+``mem_req_*``              out     471.5     397.1       74.4         ``u_ch1/mem_req_valid``
+``chain_e_*``              in      300       1,882.7     -1,582.7     ``u_ch7/chain_e_out_ready``
+``chain_e_*``              out     300       463.2       -163.2       ``u_ch5/chain_e_out_valid``
+``chain_w_*``              in      300       315.7       -15.7        ``u_ch7/chain_w_in_data[140]``
+``chain_w_*``              out     300       441.0       -141.0       ``u_ch1/chain_w_out_valid``
 =========================  ======  ========  ==========  ===========  ===============================
 
 Only the ``mem_req_*`` outputs stay within their budget on this measure,
 while the top's sign-off, which times the same paths through the
 partition's views, passes at every corner. The measure joins two readings
 of the boundary: the top's view session places the partition pins about
-10 ps earlier than the flat report (329.5 to 335.9 ps against 339.4 to
-345.8 ps), and the arrival at a pin is set against the copy's mean flop
+10 ps earlier than the flat report (327.7 to 340.7 ps against 337.6 to
+350.6 ps), and the arrival at a pin is set against the copy's mean flop
 arrival, not against the registers that capture it. Its excesses have not
 been traced path by path, so they are not known to be failing paths; the
 two ready inputs of ``u_ch7``, which arrive more than a period after the
@@ -407,17 +408,17 @@ Clock-latency budget
 The partition's own tree takes its ``core_clk`` pin to every flop and SRAM
 clock pin. Its figures, from the flat clock report through
 ``build/handoff/clock_latency_budget.txt``, agree in all eight copies
-within 1.6 ps at SS and 1.2 ps at FF. The table gives the range over the
+within 1.6 ps at SS and 1.0 ps at FF. The table gives the range over the
 copies:
 
 ========================================  ================  ================
 Figure                                    SS (ps)           FF (ps)
 ========================================  ================  ================
-Pin to flops, minimum                     228.4 to 230.0    155.6 to 156.7
-Pin to flops, mean                        247.7 to 249.3    172.2 to 173.3
-Pin to flops, maximum                     264.4 to 266.0    187.6 to 188.8
-Pin to SRAM clock pins                    202.2 to 223.4    137.0 to 161.1
-Top's arrival at the eight partition      339.4 to 345.8    254.4 to 260.9
+Pin to flops, minimum                     228.5 to 230.1    155.7 to 156.7
+Pin to flops, mean                        247.8 to 249.4    172.3 to 173.3
+Pin to flops, maximum                     264.5 to 266.1    187.8 to 188.8
+Pin to SRAM clock pins                    202.3 to 223.6    137.1 to 161.1
+Top's arrival at the eight partition      337.6 to 350.6    253.0 to 265.4
 pins (block pin to partition pin)
 ========================================  ================  ================
 
@@ -464,17 +465,17 @@ report checks the tree against budgets derived from the library
 ==========================================  ==========  ===========  ===========
 Budget                                      Limit       SS           FF
 ==========================================  ==========  ===========  ===========
-Block pin to every partition pin            310 ps      345.8 ps     260.9 ps
-Spread of the partition pins                20 ps       6.4 ps       6.5 ps
-Partition pin to its latest sink            245 ps      265.9 ps     188.8 ps
+Block pin to every partition pin            310 ps      350.6 ps     265.4 ps
+Spread of the partition pins                20 ps       13.0 ps      12.4 ps
+Partition pin to its latest sink            245 ps      266.1 ps     188.8 ps
 Skew within a partition                     60 ps       62.2 ps      50.7 ps
-Top's flops against the partitions' mean    20 ps       1.1 ps       12.0 ps
+Top's flops against the partitions' mean    20 ps       0.4 ps       11.7 ps
 ==========================================  ==========  ===========  ===========
 
-At SS the trunk is 29 to 36 ps and the partition's tree 21 ps over its
+At SS the trunk is 28 to 41 ps and the partition's tree 21 ps over its
 budget, which is why insertion misses its target after three attempts
-(``runs/closure_third_pass.rst``). The top's flops (573.3 to 613.1 ps at
-SS) stand 1.1 ps before the partitions' mean at SS and 12.0 ps before it
+(``runs/closure_third_pass.rst``). The top's flops (572.6 to 617.1 ps at
+SS) stand 0.4 ps before the partitions' mean at SS and 11.7 ps before it
 at FF, since their delay chains of BUFx2 cells lose more delay from SS to
 FF than the partitions' trees do. The partition's AXI inputs carry their
 -10 ps minimum for that reason.
@@ -488,14 +489,17 @@ copy and every loaded net annotated (``build/handoff/flat/timing_*.log``):
 ==================  =================  =================
 Mode and corner     Setup              Hold
 ==================  =================  =================
-``func``, SS        -1.7 ps (2)        +29.1 ps
-``func``, FF        +152.1 ps          +9.7 ps
-``shift``, SS       +9.9 ps            +25.9 ps
-``shift``, FF       +797.7 ps          +7.6 ps
+``func``, SS        +11.3 ps           +26.9 ps
+``func``, FF        +150.6 ps          +5.1 ps
+``shift``, SS       +145.7 ps          +25.9 ps
+``shift``, FF       +797.7 ps          +5.1 ps
 ==================  =================  =================
 
-The two setup misses at SS are the partitions' ``axi_rdata[80]`` outputs
-of ``u_ch6`` (-1.7 ps) and ``u_ch7`` (-1.0 ps), on paths inside the
-partition that flat timing reads a few ps slower than the partition alone,
-where they pass. Hold passes at both corners in both modes. The setup miss
-stays open (``signoff/pending``).
+Setup and hold pass at both corners in both modes. The closest setup
+paths at SS are AXI inputs into ``u_ch5`` and ``u_ch3`` and the
+partitions' AXI read data outputs. The top's own timing reads those
+outputs 52 to 56 ps kinder than the flat run, because the register that
+its budgets count from is clocked later than the flat mean, so both ECO
+stages aim the AXI outputs inside their budgets
+(``runs/closure_axi_outputs.rst``). If you time the block through its
+views, allow for that difference on the AXI outputs.
