@@ -47,6 +47,8 @@ dcc_channel  a64a5bd      GDS        +24.0       0           +10.2   not judged 
 dcc_top      a64a5bd      GDS        +2.7        0           +2.9    not judged   0      6,669       ``closure_third_pass``
 dcc_channel  3db2c0c      GDS        +35.2       0           +10.2   not judged   0      11,854      ``closure_axi_outputs``
 dcc_top      (trial)      GDS        met         0           met     not judged   0      not kept    ``closure_axi_outputs``
+dcc_channel  6feefc1      GDS        +35.2       0           +10.2   not judged   0      11,854      ``closure_axi_outputs``
+dcc_top      6feefc1      GDS        +10.5       0           +2.1    not judged   0      6,585       ``closure_axi_outputs``
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
 
 The run at f57b85b follows three RTL and constraint changes after c9d2b67

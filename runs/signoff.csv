@@ -2,7 +2,7 @@ name,figure,value
 dcc_channel,bench_hit_blocks_per_kcycle,480.9
 dcc_channel,bench_hit_latency_cycles,6
 dcc_channel,bench_write_lines_per_kcycle,322.5
-dcc_channel,cell_area_um2,11853.8
+dcc_channel,cell_area_um2,11854.2
 dcc_channel,core_area_um2,26514.8
 dcc_channel,die_area_um2,26514.8
 dcc_channel,excepted_endpoints,6410
@@ -10,24 +10,24 @@ dcc_channel,exceptions,13
 dcc_channel,hold_slack_ns,0.010165
 dcc_channel,max_delays_ns,9.715
 dcc_channel,period_ns,0.943
-dcc_channel,power_mw,66.3399
-dcc_channel,setup_slack_ns,0.024048
+dcc_channel,power_mw,66.3401
+dcc_channel,setup_slack_ns,0.035215
 dcc_channel,synth_cells,54913
 dcc_channel,timed_endpoints,76032
 dcc_channel,wire_length_um,1.06035e+06
 dcc_top,bench_hit_blocks_per_kcycle,481.9
 dcc_top,bench_hit_latency_cycles,6
 dcc_top,bench_write_lines_per_kcycle,321.2
-dcc_top,cell_area_um2,6669.14
+dcc_top,cell_area_um2,6584.91
 dcc_top,core_area_um2,277514
 dcc_top,die_area_um2,277514
 dcc_top,excepted_endpoints,8933
 dcc_top,exceptions,10
-dcc_top,hold_slack_ns,0.002853
+dcc_top,hold_slack_ns,0.002078
 dcc_top,max_delays_ns,8.772
 dcc_top,period_ns,0.943
-dcc_top,power_mw,536.617
-dcc_top,setup_slack_ns,0.002712
+dcc_top,power_mw,536.604
+dcc_top,setup_slack_ns,0.010471
 dcc_top,synth_cells,16568
-dcc_top,timed_endpoints,52284
-dcc_top,wire_length_um,415508
+dcc_top,timed_endpoints,52282
+dcc_top,wire_length_um,412487
