@@ -112,7 +112,7 @@ as it now stands, with the partition bench of commit 59916a5
 (``build/signoff/tb_channel``) and the top bench of commit 92994d5
 (``build/signoff/tb_top``). The layout results come from the whole sign-off
 run of each level in the release build, one ``make signoff`` from a clean
-clone of a64a5bd (``runs/release.rst``; ``build/signoff/dcc_channel`` and
+clone of bcd8660 (``runs/release.rst``; ``build/signoff/dcc_channel`` and
 ``build/signoff/dcc_top``), and from the project's own checks in the same
 run. Both whole runs pass every check that applies (SIGNOFF PASS). Every
 miss that a run has found stands in ``signoff/pending`` with its figure.
@@ -197,22 +197,19 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - sign-off ``slack``, ``corners``, ``parasitics``
      - sign-off ``slack``, ``corners``, ``parasitics``
      - Pass at both levels in every mode and corner: the partition by
-       +24.0 ps of setup at SS and +10.2 ps of hold at FF, the top by +2.7
-       ps and +2.9 ps, after the ECO stage of each level.
+       +35.2 ps of setup at SS and +10.2 ps of hold at FF, the top by +10.5
+       ps and +2.1 ps, after the ECO stage of each level.
    * - Flat timing across the hierarchy
      - not applicable
      - ``make own-flat_timing``
-     - Miss (``flat_timing``): setup at SS 1.7 ps short at 2 endpoints,
-       ``axi_rdata[80]`` out of ``u_ch6`` and ``u_ch7``, paths inside the
-       partition that flat timing reads a few ps slower than the partition
-       alone. Setup at FF and hold at both corners pass in both modes
-       (``runs/closure_third_pass.rst``).
+     - Pass at both corners in both modes: setup +11.3 ps at SS and hold
+       +5.1 ps at FF in ``func`` (``runs/closure_axi_outputs.rst``).
    * - Port budgets, skew at port registers, flat skew and insertion delay
      - sign-off ``clocks``
      - sign-off ``clocks``, ``make own-flat_clock``
-     - Pass at both levels (``clocks``). Miss (``flat_clock``): insertion 613.1 ps
+     - Pass at both levels (``clocks``). Miss (``flat_clock``): insertion 617.1 ps
        at SS against 595 after three attempts, with the trunk and the
-       partition's tree both over their budgets. Skew 71.6 ps at SS and 58.3
+       partition's tree both over their budgets. Skew 77.1 ps at SS and 63.9
        ps at FF meets its 100 ps.
    * - Slew, capacitance and fanout
      - sign-off ``electrical``
@@ -227,8 +224,8 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - Pass at both levels in ``placement``, ``routing``, ``grid`` and
        ``ir``. The kit has no antenna rules, so ``antenna`` does not apply.
        The worst static drops are 0.75% (VDD) and 0.63% (VSS) at the
-       partition and 1.13% and 1.01% at the top. ``make own-ir_drop_sum``
-       passes: 1.88% on VDD and 1.64% on VSS for both levels together.
+       partition and 1.08% and 0.88% at the top. ``make own-ir_drop_sum``
+       passes: 1.83% on VDD and 1.51% on VSS for both levels together.
    * - DRC and LVS
      - sign-off ``drc``, ``lvs``
      - sign-off ``drc``, ``lvs``
@@ -238,8 +235,8 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
    * - Hold buffers, SLVT share and utilization
      - ``make own-cell_shares``
      - ``make own-cell_shares``
-     - Pass on the final layouts of the release build: hold buffers 1.77%
-       and SLVT cells 11.61% of the flat cell area, and the partition's utilization
+     - Pass on the final layouts of the release build: hold buffers 1.65%
+       and SLVT cells 11.84% of the flat cell area, and the partition's utilization
        54.9% on its floorplan (61.1% routed, reported only).
    * - Floorplan and scan targets (keep-outs, pin sides, macro orientation,
        chains, layers)
