@@ -10,16 +10,15 @@ reuse it on its own. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the structure in ``doc/plan.rst``.
 
 The figures below come from the hand-off of the release build
-(``runs/release.rst``): one ``make signoff`` from an empty build folder in
-a fresh checkout of commit 6feefc1, with the partition's and the top's
-final databases, the parasitics from their sign-off extraction, and
-``make handoff`` run on them. Each table names the hand-off file or the
-run that it comes from, and ``runs/closure_third_pass.rst`` and
-``runs/closure_axi_outputs.rst`` give the runs that led to these layouts.
-Where the hand-off has no figure, the text says that it was not measured.
-Both levels end SIGNOFF PASS and flat timing passes; the block is not
-signed off as a whole, because the insertion delay misses (see the README
-and ``signoff/pending``).
+(``runs/release.rst``): one ``make signoff`` from a clean clone of commit
+bcd8660, with the partition's and the top's final databases, the parasitics
+from their sign-off extraction, and ``make handoff`` run on them. Each
+table names the hand-off file or the run that it comes from, and
+``runs/closure_third_pass.rst`` and ``runs/closure_axi_outputs.rst`` give
+the runs that led to these layouts. Where the hand-off has no figure, the
+text says that it was not measured. Both levels end SIGNOFF PASS and flat
+timing passes; the block is not signed off as a whole, because the
+insertion delay misses (see the README and ``signoff/pending``).
 
 Hand-off views
 --------------

@@ -117,11 +117,13 @@ spread stays listed with the insertion.
 Whole run
 ---------
 
-``make signoff`` ran once in a fresh checkout of 6feefc1 with an empty
-build folder, 8 threads for the flow and 8 jobs for each sign-off run, in
-111 min 22 s. The pending list of ec8f482, which takes ``flat_timing`` off
-it, was taken in before the flat checks ran; no input of the layouts
-changed between the two commits. ``runs/release.rst`` gives the rest.
+``make signoff`` ran in the working checkout of 6feefc1, whose build
+folder the trials had filled from empty, with 8 threads for the flow and 8
+jobs for each sign-off run, in 111 min 22 s. The pending list of ec8f482,
+which takes ``flat_timing`` off it, was taken in before the flat checks
+ran; no input of the layouts changed between the two commits. A second
+``make signoff`` from a clean clone of bcd8660 rebuilt the same final DEFs
+at both levels and the same figures (``release.rst``).
 
 ::
 

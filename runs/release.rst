@@ -1,5 +1,92 @@
-Release 1.0 build
-=================
+Release builds
+==============
+
+Release 1.1
+-----------
+
+Release 1.1 was built by one ``make signoff`` and then one ``make
+handoff`` in a clean clone of commit bcd8660, with ``build/`` a link to an
+empty folder. It differs from release 1.0 in the ECO stages alone: each
+aims the AXI outputs inside their budgets (``closure_axi_outputs.rst``).
+The layouts' inputs are those of 6feefc1, on which the same steps ran
+first in the working checkout; the commits after it change the pending
+list, the records and the documents only.
+
+The machine has 15 cores and 47 GB of memory. The flow ran with 8 threads
+and each whole sign-off run with 8 jobs. Until 04:02 the top's release run
+below (8 jobs) ran beside it, and from 04:05 to 04:31 a dry run of CI in
+another clone. Load average and memory in use, sampled
+every five minutes:
+
+==========  ==============  ==========
+Time        Load (1 min)    Memory
+==========  ==============  ==========
+02:59       9.9             18 GB
+03:09       18.7            37 GB
+03:29       16.1            27 GB
+03:49       18.2            28 GB
+04:09       13.8            17 GB
+04:29       10.7            15 GB
+04:49       7.6             12 GB
+04:54       2.6             1 GB
+==========  ==============  ==========
+
+=====================================================  ===========
+Step                                                   Time
+=====================================================  ===========
+``make signoff``, 02:59 to 04:54                       114 min 38 s
+  synthesis and flow of both levels, with the ECOs     6 min 18 s
+  the partition's whole sign-off run                   about 37 min
+  the top's whole sign-off run                         about 67 min
+  the project's own checks                             about 4 min
+``make handoff``                                       4 min 19 s
+=====================================================  ===========
+
+::
+
+    check signoff_dcc_channel: passed (SIGNOFF PASS)
+    check signoff_dcc_top: passed (SIGNOFF PASS)
+    check scan_shift_dcc_channel: passed
+    check scan_shift_dcc_top: passed
+    check four_state_reset_dcc_channel: passed
+    check four_state_reset_dcc_top: passed
+    check flat_timing: passed
+    check flat_clock: failed, listed in signoff/pending
+    check cell_shares: passed
+    check ir_drop_sum: passed
+    check floorplan_dcc_channel: passed
+    check floorplan_dcc_top: passed
+    make signoff: every step ran; open items stand in signoff/pending
+    handoff check: PASS
+    make handoff: build/handoff holds 36 files
+
+The clone's final DEFs of both levels are byte for byte those of the
+working checkout's build of 6feefc1, and its sign-off figures
+(``runs/signoff.csv``) and hand-off budgets are the same, but for one SRAM
+lead that differs by 0.1 ps in the last digit. The figures are in
+``closure_axi_outputs.rst`` and the README's targets table.
+
+The clone stood where no copy of the locked limits lay beside it, so its
+sign-off runs reported ``lock`` as not applicable; in the working checkout
+the same check passed at both levels (``make signoff`` of 6feefc1 and the
+release runs below).
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` ran at each level on the
+working checkout's build of 6feefc1, whose layouts the clone rebuilt,
+each with its own ``--out``: the partition with 6 jobs from 01:39 to 02:19,
+beside the top's whole run, and the top with 8 jobs from 02:54 to 04:02::
+
+    SIGNOFF PASS dcc_channel: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcc_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+The partition's run took 40 min 5 s and the top's 68 min 1 s. Each also
+passed ``record``, which compares its figures with ``runs/signoff.csv``.
+
+Release 1.0
+-----------
 
 Release 1.0 was built by one ``make signoff`` and then one ``make handoff``
 in a clean clone of commit a64a5bd, with ``build/`` a link to an empty
@@ -11,7 +98,7 @@ of synthesis, the layouts or the constraints changed between the two
 commits.
 
 Machine and load
-----------------
+~~~~~~~~~~~~~~~~
 
 The machine has 15 cores (AMD EPYC) and 47 GB of memory. The flow ran with
 8 threads and each whole sign-off run with 8 jobs. From 20:29 to 20:55 a
@@ -31,7 +118,7 @@ Time        Load (1 min)    Memory
 ==========  ==============  ==========
 
 Length
-------
+~~~~~~
 
 =====================================================  ===========
 Step                                                   Time
@@ -44,7 +131,7 @@ Step                                                   Time
 =====================================================  ===========
 
 Results
--------
+~~~~~~~
 
 ::
 
@@ -62,8 +149,7 @@ Results
     check floorplan_dcc_top: passed
     make signoff: every step ran; open items stand in signoff/pending
 
-The figures are in ``closure_third_pass.rst`` and the README's targets
-table, each from this run.
+The figures are in ``closure_third_pass.rst``, each from this run.
 
 ``make handoff`` then ran in 4 min 57 s and read every view back::
 
@@ -77,7 +163,7 @@ FAILED at SS on insertion, flat timing FAILED at SS on the two setup
 misses, every other corner and mode PASS).
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 After the hand-off, ``signoff run signoff/NAME.toml --release`` ran at
 each level on the same build, each with 6 jobs and its own ``--out``, side

@@ -12,14 +12,13 @@ writebacks to one 512-bit far-memory port, and hosts the configuration ring.
 
 Both levels are signed off by the sign-off command: the whole runs of
 `dcc_channel` and `dcc_top` in the release build end SIGNOFF PASS (partition
-setup +24.0 ps at SS and hold +10.2 ps at FF, top +2.7 ps and +2.9 ps, no
-DRC marker, no slew over its limit; `runs/signoff.csv`). The block as a
-whole is **not signed off**, because two of the project's own checks still
-fail: flat setup at SS misses by 1.7 ps at two partition outputs
-(`axi_rdata[80]` of `u_ch6` and `u_ch7`), and the insertion delay is 613.1
-ps at SS against 595 after three attempts. Both stand in `signoff/pending`
-with their figures. Figures that rest on the macros' typical-only views are
-estimates.
+setup +35.2 ps at SS and hold +10.2 ps at FF, top +10.5 ps and +2.1 ps, no
+DRC marker, no slew over its limit; `runs/signoff.csv`), and flat timing
+passes in both modes at both corners. The block as a whole is **not signed
+off**, because one of the project's own checks still fails: the insertion
+delay is 617.1 ps at SS against 595 after three attempts, which stands in
+`signoff/pending` with its figures. Figures that rest on the macros'
+typical-only views are estimates.
 
 **RTL freeze:** the RTL was frozen at commit 5dbdb73. Two changes followed
 with their reasons: the chains through the partitions with a skid register
@@ -33,20 +32,20 @@ don't-care on unknown values).
 All figures come from one `make signoff` of the release build (below):
 the whole sign-off run of each level, and the flat figures from
 `scripts/flat_timing.tcl` and `scripts/flat_clock.tcl` on both levels'
-netlists and parasitics from those runs (`runs/closure_third_pass.rst`).
+netlists and parasitics from those runs (`runs/closure_axi_outputs.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, flat, SS | met | -1.7 ps, 2 endpoints (func; `axi_rdata[80]` out of `u_ch6` and `u_ch7`); shift met by 9.9 ps | `scripts/flat_timing.tcl` |
-| Hold, flat, FF | met | +9.7 ps (func), +7.6 ps (shift) | `scripts/flat_timing.tcl` |
-| Setup and hold of each level | met | partition +24.0 ps setup (SS) and +10.2 ps hold (FF); top +2.7 ps and +2.9 ps; every mode and corner | sign-off, `slack` |
-| Skew across core flops and SRAM clock pins | at most 100 ps | 71.6 ps (SS), 58.3 ps (FF) | `scripts/flat_clock.tcl` |
-| Insertion delay from the block clock pin | at most 595 ps | 613.1 ps (SS), 449.7 ps (FF) | `scripts/flat_clock.tcl` |
-| Hold buffers | under 10% of cell area | 1.77% flat (partition 1.10%, top 11.28%) | `scripts/cell_shares.py` |
-| SLVT cells | at most 28% | 11.61% flat (partition 12.22%, top 4.89%) | `scripts/cell_shares.py` |
+| Setup, flat, SS | met | +11.3 ps (func), +145.7 ps (shift) | `scripts/flat_timing.tcl` |
+| Hold, flat, FF | met | +5.1 ps (func), +5.1 ps (shift) | `scripts/flat_timing.tcl` |
+| Setup and hold of each level | met | partition +35.2 ps setup (SS) and +10.2 ps hold (FF); top +10.5 ps and +2.1 ps; every mode and corner | sign-off, `slack` |
+| Skew across core flops and SRAM clock pins | at most 100 ps | 77.1 ps (SS), 63.9 ps (FF) | `scripts/flat_clock.tcl` |
+| Insertion delay from the block clock pin | at most 595 ps | 617.1 ps (SS), 454.2 ps (FF) | `scripts/flat_clock.tcl` |
+| Hold buffers | under 10% of cell area | 1.65% flat (partition 1.10%, top 9.57%) | `scripts/cell_shares.py` |
+| SLVT cells | at most 28% | 11.84% flat (partition 12.21%, top 7.65%) | `scripts/cell_shares.py` |
 | Partition utilization | 54% | 54.9% as the floorplan is sized; 61.1% routed | `scripts/cell_shares.py` |
 | Top channels | at most 12 um, the gap aside | 11.952 um, gap 60.336 um | `make check-top-floorplan` |
-| Static IR drop | at most 3% per rail | VDD 1.88% and VSS 1.64% summed (partition 0.75% and 0.63%, top 1.13% and 1.01%) | sign-off, `ir` at each level; `scripts/ir_drop_sum.py` |
+| Static IR drop | at most 3% per rail | VDD 1.83% and VSS 1.51% summed (partition 0.75% and 0.63%, top 1.08% and 0.88%) | sign-off, `ir` at each level; `scripts/ir_drop_sum.py` |
 | Hit throughput | at least 480 blocks / 1,000 cycles | 480.9 (partition), 481.9 (top, least channel) | sign-off bench, `+test=workload` |
 | Write throughput | at least 240 lines / 1,000 cycles | 322.5 (partition), 321.2 (top, least channel) | sign-off bench, `+test=workload` |
 | Hit latency | at most 8 cycles | 6 (partition), 6 (top, most, on every channel) | sign-off bench, `+test=latency` |
@@ -56,18 +55,18 @@ netlists and parasitics from those runs (`runs/closure_third_pass.rst`).
 | Partition cells at synthesis | about 55,000 (the first synthesis sets the plan; the requirements estimate 24,000) | 54,919, of them about 17,400 registers |
 | Partition cells routed | about 68,000 | 67,122 (11,854 um2) |
 | Top's own cells at synthesis | 12,000 | 16,568 |
-| Block cells, flat | about 204,000 (requirements) | 585,863 |
+| Block cells, flat | about 204,000 (requirements) | 584,248 |
 | Partition outline | 94.6 x 280.3 um (54% of its synthesized area) | 94.608 x 280.26 um |
 | Block outline | at most 285,000 um2 | 912.8 x 304.0 um (277,500 um2, 3.0:1) |
 
-The partition holds 2.2 times the requirements' cell estimate, mostly in the
-staging and victim address tables and the wide port and queue registers;
-the plan takes the synthesized size, and the outline is sized from it. The
-trunk reaches the partitions' clock pins 339 to 346 ps after the block pin
-(budget 310 ps), and the partition's tree takes 266 ps to its flops
-(budget 245 ps), so insertion is 18 ps over its target at SS; it was 691
-ps in the first pass and 630 ps in the second. The SRAM clock pins lead
-their partition's flops by 26 to 46 ps at SS.
+The partition holds 2.2 times the requirements' cell estimate, mostly in
+the staging and victim address tables and the wide port and queue
+registers; the plan takes the synthesized size, and the outline is sized
+from it. The trunk reaches the partitions' clock pins 338 to 351 ps after
+the block pin (budget 310 ps), and the partition's tree takes 266 ps to its
+flops (budget 245 ps), so insertion is 22 ps over its target at SS; it was
+691 ps in the first pass, 630 ps in the second and 613 ps in the third. The
+SRAM clock pins lead their partition's flops by 26 to 46 ps at SS.
 
 Both benches pass, coverage is 100% of lines and branches at both levels,
 and the mutants checks pass (partition 29 of 30 and 18 of 20, top 29 of 30
@@ -75,20 +74,21 @@ and 20 of 20; `runs/mutants.rst`). The scan shift simulation flushes all
 nine chains of both final netlists, and the four-state simulation finds no
 control output unknown after reset at either level.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is this tree. Its layouts were built by one `make signoff`
-from a clean clone of commit a64a5bd, whose flow, constraints, RTL and
-sign-off configuration are unchanged since; the pending list of acc9d0f
-was taken into that clone before the top's sign-off run began, and
-`make handoff` followed in the same clone (`runs/release.rst` gives the
-run's length and the machine's load). It contains the RTL and benches,
-both levels' flows with their ECO stages, the constraints by mode, the
-sign-off configurations, and the hand-off views that `make handoff` builds
-(`doc/integration.rst`). Both levels end SIGNOFF PASS. Open: flat setup at
-SS by 1.7 ps at two endpoints and the insertion delay at 613.1 ps, both in
-`signoff/pending`. `signoff run --release` passes at both levels on the
-same build (`runs/release.rst`).
+Release 1.1 is this tree. Its layouts were built by one `make signoff`
+from a clean clone of commit bcd8660, whose flow, constraints, RTL and
+sign-off configuration are unchanged since, and `make handoff` followed in
+the same clone (`runs/release.rst` gives the run's length and the
+machine's load). It differs from release 1.0 (a64a5bd) in the ECO stages,
+which aim the AXI outputs inside their budgets so that flat timing passes
+(`runs/closure_axi_outputs.rst`). It contains the RTL and benches, both
+levels' flows with their ECO stages, the constraints by mode, the sign-off
+configurations, and the hand-off views that `make handoff` builds
+(`doc/integration.rst`). Both levels end SIGNOFF PASS and flat timing
+passes. Open: the insertion delay at 617.1 ps, in `signoff/pending`.
+`signoff run --release` passes at both levels on the same layouts
+(`runs/release.rst`).
 
 ## Documents
 
