@@ -472,8 +472,8 @@ Top's flops against the partitions' mean    20 ps       0.4 ps       11.7 ps
 ==========================================  ==========  ===========  ===========
 
 At SS the trunk is 28 to 41 ps and the partition's tree 21 ps over its
-budget, which is why insertion misses its target after three attempts
-(``runs/closure_third_pass.rst``). The top's flops (572.6 to 617.1 ps at
+budget, which is why insertion misses its target after four attempts
+(``runs/closure_third_pass.rst``, ``runs/clock_levels.rst``). The top's flops (572.6 to 617.1 ps at
 SS) stand 0.4 ps before the partitions' mean at SS and 11.7 ps before it
 at FF, since their delay chains of BUFx2 cells lose more delay from SS to
 FF than the partitions' trees do. The partition's AXI inputs carry their

@@ -338,8 +338,9 @@ them at 260 ps after the partition pin at SS, the partition's own extracted
 mean (260.5 ps), which puts them at the flat run's mean. In the flat run
 the trunk takes 338 to 351 ps and the partition's tree 266 ps at SS, so
 insertion (617.1 ps in the release build) is still over its target after
-three attempts; ``runs/closure_third_pass.rst`` and
-``runs/closure_axi_outputs.rst`` give the figures.
+four attempts; ``runs/closure_third_pass.rst``,
+``runs/closure_axi_outputs.rst`` and ``runs/clock_levels.rst`` give the
+figures, the last one level by level.
 
 The delay chains are BUFx2 cells, which lose more of their delay from SS
 to FF than the partitions' trees do, so the top's flops come early at FF

@@ -208,7 +208,7 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - sign-off ``clocks``
      - sign-off ``clocks``, ``make own-flat_clock``
      - Pass at both levels (``clocks``). Miss (``flat_clock``): insertion 617.1 ps
-       at SS against 595 after three attempts, with the trunk and the
+       at SS against 595 after four attempts, with the trunk and the
        partition's tree both over their budgets. Skew 77.1 ps at SS and 63.9
        ps at FF meets its 100 ps.
    * - Slew, capacitance and fanout

@@ -49,6 +49,12 @@ dcc_channel  3db2c0c      GDS        +35.2       0           +10.2   not judged 
 dcc_top      (trial)      GDS        met         0           met     not judged   0      not kept    ``closure_axi_outputs``
 dcc_channel  6feefc1      GDS        +35.2       0           +10.2   not judged   0      11,854      ``closure_axi_outputs``
 dcc_top      6feefc1      GDS        +10.5       0           +2.1    not judged   0      6,585       ``closure_axi_outputs``
+dcc_top      (trial)      GDS        not judged  not judged  not     not judged   not    not kept    ``clock_levels``
+                                                             judged               kept
+dcc_top      (trial)      GDS        not judged  not judged  not     not judged   0      not kept    ``clock_levels``
+                                                             judged
+dcc_channel  (trial)      GDS        not judged  not judged  not     not judged   not    not kept    ``clock_levels``
+                                                             judged               kept
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
 
 The run at f57b85b follows three RTL and constraint changes after c9d2b67

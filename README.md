@@ -16,8 +16,9 @@ setup +35.2 ps at SS and hold +10.2 ps at FF, top +10.5 ps and +2.1 ps, no
 DRC marker, no slew over its limit; `runs/signoff.csv`), and flat timing
 passes in both modes at both corners. The block as a whole is **not signed
 off**, because one of the project's own checks still fails: the insertion
-delay is 617.1 ps at SS against 595 after three attempts, which stands in
-`signoff/pending` with its figures. Figures that rest on the macros'
+delay is 617.1 ps at SS against 595 after four attempts, which stands in
+`signoff/pending` with its figures and what limits it
+(`runs/clock_levels.rst`). Figures that rest on the macros'
 typical-only views are estimates.
 
 **RTL freeze:** the RTL was frozen at commit 5dbdb73. Two changes followed
@@ -65,8 +66,10 @@ registers; the plan takes the synthesized size, and the outline is sized
 from it. The trunk reaches the partitions' clock pins 338 to 351 ps after
 the block pin (budget 310 ps), and the partition's tree takes 266 ps to its
 flops (budget 245 ps), so insertion is 22 ps over its target at SS; it was
-691 ps in the first pass, 630 ps in the second and 613 ps in the third. The
-SRAM clock pins lead their partition's flops by 26 to 46 ps at SS.
+691 ps in the first pass, 630 ps in the second and 613 ps in the third. A
+fourth attempt on the trunk's route and the partition's clock gates made it
+no shorter (`runs/clock_levels.rst`). The SRAM clock pins lead their
+partition's flops by 26 to 46 ps at SS.
 
 Both benches pass, coverage is 100% of lines and branches at both levels,
 and the mutants checks pass (partition 29 of 30 and 18 of 20, top 29 of 30
