@@ -81,7 +81,9 @@ control output unknown after reset at either level.
 
 Release 1.1 is this tree. Its layouts were built by one `make signoff`
 from a clean clone of commit bcd8660, whose flow, constraints, RTL and
-sign-off configuration are unchanged since, and `make handoff` followed in
+sign-off configuration are unchanged since (commit 4fc3267 adds the trunk's
+routing hook to the top's route stage inputs, which changes when that stage
+reruns, not what it runs), and `make handoff` followed in
 the same clone (`runs/release.rst` gives the run's length and the
 machine's load). It differs from release 1.0 (a64a5bd) in the ECO stages,
 which aim the AXI outputs inside their budgets so that flat timing passes
