@@ -5,7 +5,7 @@ The release 1.1 build reaches its latest sink 617.1 ps after the block's
 clock pin at SS, against a target of 595 ps. This record splits that delay
 level by level on the release layout, and gives the fourth attempt to
 shorten it, on the trunk's routing and on the partition's clock gates. No
-trial improved insertion, so the release layout stays as it is.
+trial met the target, so the release layout stays as it is.
 
 How it was measured
 -------------------
@@ -97,22 +97,34 @@ path above ends 13.0 ps before the ungated one.
 Trials
 ------
 
+The first figure below is an estimate, not a layout: the release's SS
+parasitics of the top with each trunk net's resistance lowered by 13.8 ohm
+for every V6 cut that its route holds, which is what a trunk without steps
+would read, timed by the flat clock script. It puts the trunk's steps at
+about 39 ps of insertion.
+
 ==========================================  ==========================  ====================
-Trial                                       Result                      Flat clock, SS
+Trial                                       Route                       Flat clock, SS
 ==========================================  ==========================  ====================
 Release 1.1                                 1,028 V6 cuts on the trunk  pins 337.6 to 350.6
                                                                         ps, insertion 617.1
-Trunk on the strip's lowest row, so that    639 V6 cuts; the trunk      pins 364.8 to 375.2
-its runs can lie below the rails            zigzags between the         ps, insertion 648.5
-                                            channel's long M6 nets
-Same, each trunk net held to 1.1 times      route unchanged             not run (same route)
-its spanning length
-Trunk in the strip's middle, with the two   911 V6 cuts; the wire       pins 351.6 to 361.2
-rows on either side of its rail cut away    leaves the lane at every    ps, insertion 626.3
-                                            strap; the top ECO's own
-                                            reading falls from -33.8
-                                            to -51.5 ps setup and from
-                                            +7.1 to -4.1 ps hold
+Estimate: release parasitics without the    no new layout               pins 304.7 to 313.0
+cuts' resistance                                                        ps, insertion 578.0
+A: trunk on the strip's lowest row, so      639 cuts; zigzags between   pins 364.8 to 375.2
+that its runs can lie below the rails       the channel's long M6 nets  ps, insertion 648.5
+B: A, each trunk net held to 1.1 times its  not judged (see below)      not run
+spanning length
+C: a lane without rails for the trunk in    911 cuts                    pins 351.6 to 361.2
+the strip's middle, two rows cut away                                   ps, insertion 626.3
+D: the same lane, four rows cut away        736 cuts                    pins 326.5 to 344.5
+                                                                        ps, insertion 617.8
+E: the same lane, six rows cut away         699 cuts                    pins 335.5 to 346.0
+                                                                        ps, insertion 614.4
+F: E, and nine tenths of the global         630 cuts, 0 router          pins 327.4 to 339.3
+router's M6 capacity taken from the strip   violations                  ps, insertion 605.8
+beside the lane
+G: E, and all of that capacity taken        675 cuts; global route      pins 327.3 to 345.6
+                                            overflow of 16 tracks       ps, insertion 615.9
 Partition: gates with at most 24 flops      1,033 of 1,087 gates        not run; partition
 sized down to ICGx4 SLVT (2.2 fF clock      resized                     alone max 270.4 ps
 pin against 5.9 fF)                                                     against 264.9
@@ -122,16 +134,30 @@ Below the strip the channel has no rows, and so no rails and no via
 stacks, but its M6 tracks next to the strip carry the north channel's long
 nets (the ring clock's leaf net and others that run the channel's length:
 1,200 to 1,900 um of M6 per half micron of height between y 299 and
-300.5 um, against under 120 um between y 293 and 297 um). The trunk was
-routed between them in short M6 pieces joined by M7 jumpers. The net of
-``clock_trunk_root_repeater2`` took 38.6 um of M7 and 76 cuts, and 22.6 fF
-against 13.1 fF, and the stage that it drives took 51.1 ps where it had
-taken 33.4 ps (both read with the early derate). In the last trunk trial the lane had no rail and no stack (the
-DEF shows no M6 supply shape between y 301.59 and 302.13 um), yet the
-router still moved the wide wire up and down by up to 2 um at every
-strap, through M7 jumpers beside each strap, and added cuts. Holding each
-trunk net to its spanning length changed nothing, since the zigzag adds
-cuts, not length.
+300.5 um, against under 120 um between y 293 and 297 um). In trial A the
+trunk was routed between them in short M6 pieces joined by M7 jumpers. The
+net of ``clock_trunk_root_repeater2`` took 38.6 um of M7 and 76 cuts, and
+22.6 fF against 13.1 fF, and the stage that it drives took 51.1 ps where it
+had taken 33.4 ps (both read with the early derate).
+
+Trial B was not judged. Its route stage ran again, but the ECO and final
+stages did not, because the top's route stamp did not count the routing
+hook that the trial changed; the stamp counts it since 4fc3267, and the
+later trials rebuilt those stages.
+
+In trials C to G the lane has no rail and no stack (the DEFs of C and G
+show no M6 supply shape in it), and the trunk's buffers stand on the row next to it.
+Wider lanes took cuts off the trunk and brought the partition pins up to
+11 ps earlier, but the detailed router still laid most of each run on the
+strip's rows beside the lane, where it steps over the stacks at every
+strap (one run of trial F changes track at 369.6, 375.0, 380.3 and
+385.7 um, each about 0.5 um west of a strap). Taking routing capacity from
+those rows moved some runs into the lane (trial F), and taking all of it
+moved fewer and left an overflow (trial G), so the router's choice of
+track, not the room, decides. The figures of similar trials differ by up
+to 10 ps for the same reason. The top's flops follow the partitions'
+mean within 4.1 ps in every trial, and in all but C their latest flop sets
+insertion, a few ps after the latest partition sink.
 
 The smaller gates lightened the tree (the tree builder's own estimate of
 the mean fell from 255.6 to 248.1 ps), but after routing their own delay
@@ -143,10 +169,13 @@ Result
 
 Insertion stays at 617.1 ps at SS (release 1.1), after four attempts: the
 designed tree of the second pass, the budgets derived from the library,
-longer trunk stages (``closure_third_pass.rst``) and this one. What limits
-it is the trunk's wire as routed (a third of each stage's resistance is in
-the cuts of its steps, and the router gives the wide wire no straight
-track) and a partition tree that fans out wider than planned. A trunk that
-is drawn by script on a reserved track, rather than routed, and a
-partition tree built level by level to the plan's branching were not
-tried. The trials' layouts were not kept and had no whole sign-off run.
+longer trunk stages (``closure_third_pass.rst``) and this one. The best
+trial (F, 605.8 ps) still misses, had no whole sign-off run, and is not
+taken. What limits insertion is the trunk's wire as routed: the V6 cuts of
+its steps over the strip's via stacks carry a third of each stage's
+resistance and cost about 39 ps by the estimate above, and the router does
+not keep the wide wire on a clear track even where one exists. A lane
+without rails whose trunk runs are drawn on its tracks by script, rather
+than left to the router, is the next step; the partition's tree, which
+fans out wider than planned, is the other. Neither was tried, and the
+trials' layouts were not kept.

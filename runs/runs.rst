@@ -53,6 +53,14 @@ dcc_top      (trial)      GDS        not judged  not judged  not     not judged 
                                                              judged               kept
 dcc_top      (trial)      GDS        not judged  not judged  not     not judged   0      not kept    ``clock_levels``
                                                              judged
+dcc_top      (trial)      GDS        not judged  not judged  not     not judged   not    not kept    ``clock_levels``
+                                                             judged               kept
+dcc_top      (trial)      GDS        not judged  not judged  not     not judged   not    not kept    ``clock_levels``
+                                                             judged               kept
+dcc_top      (trial)      GDS        not judged  not judged  not     not judged   0      not kept    ``clock_levels``
+                                                             judged
+dcc_top      (trial)      GDS        not judged  not judged  not     16 tracks    0      not kept    ``clock_levels``
+                                                             judged
 dcc_channel  (trial)      GDS        not judged  not judged  not     not judged   not    not kept    ``clock_levels``
                                                              judged               kept
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================

@@ -66,9 +66,9 @@ registers; the plan takes the synthesized size, and the outline is sized
 from it. The trunk reaches the partitions' clock pins 338 to 351 ps after
 the block pin (budget 310 ps), and the partition's tree takes 266 ps to its
 flops (budget 245 ps), so insertion is 22 ps over its target at SS; it was
-691 ps in the first pass, 630 ps in the second and 613 ps in the third. A
-fourth attempt on the trunk's route and the partition's clock gates made it
-no shorter (`runs/clock_levels.rst`). The SRAM clock pins lead their
+691 ps in the first pass, 630 ps in the second and 613 ps in the third. In
+a fourth attempt, a lane without rails for the trunk brought the best trial
+to 605.8 ps, which still misses and was not taken (`runs/clock_levels.rst`). The SRAM clock pins lead their
 partition's flops by 26 to 46 ps at SS.
 
 Both benches pass, coverage is 100% of lines and branches at both levels,
