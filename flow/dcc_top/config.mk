@@ -108,5 +108,8 @@ export SKIP_REPORT_METRICS = 1
 # after it runs.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_open.tcl
-# The trunk's nets keep to M6 and M7 in both routers
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/trunk_layers.tcl
+# The trunk's nets keep to M6 and M7 in both routers, and its east-west
+# runs to the rail-free lane in the north strip
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/trunk_capacity.tcl
+export TRUNK_LAYERS_TCL = $(PROJECT_DIR)/tools/trunk_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_lane.tcl

@@ -106,6 +106,13 @@ set last_east [microns [[[lindex $partitions end] getBBox] xMax]]
 close_area [list $first_west $strip_height $last_east $partition_bottom]
 close_area [list $first_west $partition_top $last_east [expr {$die_height - $strip_height}]]
 
+# Leave a lane without rails, six rows high, along the middle of the north
+# strip for the clock trunk's wide M6 runs. Every rail meets each M7 strap
+# of its supply in a via stack, and a trunk run over the rails stepped
+# round each stack through two V6 cuts, a third of its resistance.
+set lane_y [expr {$die_height - $strip_height / 2.0}]
+close_area [list 0 [expr {$lane_y - 0.80}] [microns [$die xMax]] [expr {$lane_y + 0.80}]]
+
 # Pins of the channel links straight over or under the partition pins that
 # they feed, with the same shape on the same layer and track
 set placed 0
