@@ -23,3 +23,15 @@ if {[info exists ::env(PICTURE_DETAIL)]} {
     save_image -area {420 0 660 60} -width 1600 {*}$options $::env(PICTURE_DETAIL)
     puts "Picture: $::env(PICTURE_DETAIL)"
 }
+
+# Draw a stretch of the north strip closer, with the supply shapes, where
+# the trunk's runs keep to the lane between the rows of rails
+if {[info exists ::env(PICTURE_LANE)]} {
+    set die_top [expr {[[[ord::get_db_block] getDieArea] yMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set lane_options {}
+    foreach option {Rows/asap7sc7p5t Nets/Signal} {
+        lappend lane_options -display_option [list $option false]
+    }
+    save_image -area [list 226 [expr {$die_top - 6.0}] 250 $die_top] -width 1600 {*}$lane_options $::env(PICTURE_LANE)
+    puts "Picture: $::env(PICTURE_LANE)"
+}
