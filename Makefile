@@ -92,17 +92,19 @@ $(CHANNEL)/route.done: $(CHANNEL)/route.sha
 	cp $(CHANNEL_RESULTS)/5_route.odb $(CHANNEL)/route/routed.odb
 	touch $@
 
-# ECO on the routed database: a driver beside every output pin whose
-# driver stands farther than 80 um from it, then slew and hold at both
-# corners on the extracted wires, with the AXI outputs aimed 15 ps inside
-# their budget (constraints/dcc_channel_eco.sdc). It writes the database
-# that the final stage reads, and the routed start as DEF for sign-off's
-# comparison.
+# ECO on the routed database: a delay buffer before the clock buffer of
+# each macro that leads the flops' mean by more than 50 ps as this session
+# reads it (about 40 ps in the flat clock report), a driver beside every
+# output pin whose driver stands farther than 80 um from it, then slew and
+# hold at both corners on the extracted wires, with the AXI outputs aimed
+# 15 ps inside their budget (constraints/dcc_channel_eco.sdc). It writes
+# the database that the final stage reads, and the routed start as DEF for
+# sign-off's comparison.
 FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
     DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 # The cells that the flow's settings bar, barred in the ECO too
 ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-CHANNEL_ECO_SETTINGS := ECO_DONT_USE="$(ECO_DONT_USE)" ECO_TOP_LAYER=M6 ECO_HOLD_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_PORT_REACH=80 ECO_PORT_BUFFER=BUFx4_ASAP7_75t_SL
+CHANNEL_ECO_SETTINGS := ECO_DONT_USE="$(ECO_DONT_USE)" ECO_TOP_LAYER=M6 ECO_HOLD_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_PORT_REACH=80 ECO_PORT_BUFFER=BUFx4_ASAP7_75t_SL ECO_MACRO_LEAD=50 ECO_MACRO_DELAY_CELL=BUFx2_ASAP7_75t_SL
 
 CHANNEL_ECO_SDC := constraints/dcc_channel.sdc constraints/dcc_channel_eco.sdc
 

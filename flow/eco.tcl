@@ -74,6 +74,48 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Delay each macro whose clock pins lead the flops' mean by more than the
+# limit, by a buffer in front of its clock buffer. The tree hook aims the
+# macros on placement estimates, and once routed one victim macro came
+# 45 ps before the mean, which widened the partition's clock window past
+# 60 ps.
+if {!$hold_only && [info exists ::env(ECO_MACRO_LEAD)]} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set flop_mean [expr {$total / $count}]
+    set delay_master [[ord::get_db] findMaster $::env(ECO_MACRO_DELAY_CELL)]
+    foreach inst [$block getInsts] {
+        if {![string match macro_clock_buffer_* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        set sink [lindex [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm Y]] 0]
+        set arrival [get_property [get_pins [$sink getName]] arrival_max_rise]
+        set lead [expr {$flop_mean - $arrival}]
+        puts [format "ECO macro clock %s: %.1f ps before the flops' mean" [[$sink getInst] getName] $lead]
+        if {$lead <= $::env(ECO_MACRO_LEAD)} {
+            continue
+        }
+        set input [$inst findITerm A]
+        set feed [$input getNet]
+        set delay [odb::dbInst_create $block $delay_master [$inst getName]_delay]
+        set delayed [odb::dbNet_create $block [$inst getName]_delayed]
+        $input disconnect
+        $input connect $delayed
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $delayed
+        lassign [$inst getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        puts "ECO macro clock delay: [$delay getName]"
+    }
+    global_connect
+}
+
 # Drive each output port from beside its pin. A timing view folds the
 # wire inside the partition into the pin's capacitance, so a port driven
 # from far inside reads a slew at the top that the partition never sees.
