@@ -7,3 +7,12 @@
 # later than the mean of all registers in the flat run. The ECO asks the
 # AXI outputs for 60 ps more, which sizes their port buffers.
 set_output_delay {*}$core_ports -max [expr {$axi_budget + 60}] $axi_out
+
+# The far-memory inputs reach the stations' registers through a few cells.
+# Their hold counts from the register nearest the mean clock arrival, which
+# this session, with both corners loaded, chose 48 ps earlier at FF than
+# sign-off's session of the fast corner alone, so sign-off read their hold
+# up to 33 ps worse than the ECO. The ECO pads them for 41 ps more. A hold
+# buffer there costs about four times at SS what it gives at FF, and 45 ps
+# of padding took their setup 7.5 ps past its budget.
+set_input_delay {*}$core_ports -min -41 $fm_in
