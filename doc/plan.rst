@@ -335,12 +335,27 @@ chain slots' height above and below their middle. After the trees are
 built, each flop tap and each clock gate of the top gets a chain of delay
 buffers that brings its flops to the partitions' latency. The flow aims
 them at 260 ps after the partition pin at SS, the partition's own extracted
-mean (260.5 ps), which puts them at the flat run's mean. In the flat run
-the trunk takes 338 to 351 ps and the partition's tree 266 ps at SS, so
-insertion (617.1 ps in the release build) is still over its target after
-four attempts; ``runs/closure_third_pass.rst``,
-``runs/closure_axi_outputs.rst`` and ``runs/clock_levels.rst`` give the
-figures, the last one level by level.
+mean (260.5 ps), which puts them at the flat run's mean.
+
+The trunk's east-west runs lie on a lane without rails, six rows high,
+along the middle of the north strip. Elsewhere in the strip every rail
+meets each M7 strap of its supply in a via stack, and a wide M6 wire over
+the rails steps round each stack through two V6 cuts, which had carried a
+third of each stage's resistance. The global router gets no M6 in the
+lane, the trunk's nets get guides on it after global routing, and M6 is
+shut on the row on each side of it but for the trunk buffers' pins, so
+that the router keeps each run on the lane's tracks. The ring clock's tree
+keeps to M2 to M5, off the lane. In the partition, the ECO stage delays
+any macro whose clock came more than about 40 ps before the flops' mean
+once routed, with a buffer before its clock buffer.
+
+In the flat run of the release build at SS the trunk reaches the
+partition pins in 312.6 to 319.1 ps and the partition's tree its latest
+flop in 265.4 ps, so insertion is 584.5 ps against the target of 595, and
+the partition's sinks spread over 54.7 ps. The trunk and the tree are each
+still over their own budget, by up to 9 and 20 ps. ``runs/clock_levels.rst`` gives the levels
+of the earlier layout, and ``runs/trunk_lane.rst`` the lane and the
+partition's macro clocks.
 
 The delay chains are BUFx2 cells, which lose more of their delay from SS
 to FF than the partitions' trees do, so the top's flops come early at FF

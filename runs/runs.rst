@@ -6,7 +6,8 @@ mode (ideal clocks before the clock tree), hold is the worst hold slack at
 SS up to placement and at FF after routing, and area is the cell area, with
 the macros up to placement and without them after routing. Overflow is the
 global router's, where it was run, and DRC is the detailed router's count.
-Rows to GDS give the whole sign-off run's figures. Each run that decided
+Rows to GDS give the whole sign-off run's figures, and the trials of
+``trunk_lane`` those of flat timing. Each run that decided
 something has its record.
 
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
@@ -63,6 +64,19 @@ dcc_top      (trial)      GDS        not judged  not judged  not     16 tracks  
                                                              judged
 dcc_channel  (trial)      GDS        not judged  not judged  not     not judged   not    not kept    ``clock_levels``
                                                              judged               kept
+dcc_top      (trial)      GDS        not judged  not judged  not     16 tracks    0      not kept    ``trunk_lane``
+                                                             judged
+dcc_top      (trial)      GDS        not judged  not judged  not     not judged   0      not kept    ``trunk_lane``
+                                                             judged
+dcc_top      (trial)      GDS        +12.2       0           +4.9    14 tracks    0      not kept    ``trunk_lane``
+dcc_channel  (trial)      GDS        -12.9       -194.0      +1.5    not judged   not    not kept    ``trunk_lane``
+                                                                                  kept
+dcc_channel  (trial)      GDS        not judged  not judged  not     not judged   not    not kept    ``trunk_lane``
+                                                             judged               kept
+dcc_channel  (trial)      GDS        +11.0       0           +4.9    not judged   not    not kept    ``trunk_lane``
+                                                                                  kept
+dcc_channel  (trial)      GDS        +12.2       0           +0.8    not judged   not    not kept    ``trunk_lane``
+                                                                                  kept
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
 
 The run at f57b85b follows three RTL and constraint changes after c9d2b67

@@ -2,7 +2,7 @@ name,figure,value
 dcc_channel,bench_hit_blocks_per_kcycle,480.9
 dcc_channel,bench_hit_latency_cycles,6
 dcc_channel,bench_write_lines_per_kcycle,322.5
-dcc_channel,cell_area_um2,11854.2
+dcc_channel,cell_area_um2,11854
 dcc_channel,core_area_um2,26514.8
 dcc_channel,die_area_um2,26514.8
 dcc_channel,excepted_endpoints,6410
@@ -10,8 +10,8 @@ dcc_channel,exceptions,13
 dcc_channel,hold_slack_ns,0.010165
 dcc_channel,max_delays_ns,9.715
 dcc_channel,period_ns,0.943
-dcc_channel,power_mw,66.3401
-dcc_channel,setup_slack_ns,0.035215
+dcc_channel,power_mw,66.3412
+dcc_channel,setup_slack_ns,0.033306
 dcc_channel,synth_cells,54913
 dcc_channel,timed_endpoints,76032
 dcc_channel,wire_length_um,1.06035e+06
