@@ -18,16 +18,16 @@ dcc_channel,wire_length_um,1.06035e+06
 dcc_top,bench_hit_blocks_per_kcycle,481.9
 dcc_top,bench_hit_latency_cycles,6
 dcc_top,bench_write_lines_per_kcycle,321.2
-dcc_top,cell_area_um2,6584.91
+dcc_top,cell_area_um2,6702.85
 dcc_top,core_area_um2,277514
 dcc_top,die_area_um2,277514
 dcc_top,excepted_endpoints,8933
 dcc_top,exceptions,10
-dcc_top,hold_slack_ns,0.002078
+dcc_top,hold_slack_ns,0.008826
 dcc_top,max_delays_ns,8.772
 dcc_top,period_ns,0.943
-dcc_top,power_mw,536.604
-dcc_top,setup_slack_ns,0.010471
+dcc_top,power_mw,537.206
+dcc_top,setup_slack_ns,0.000139
 dcc_top,synth_cells,16568
-dcc_top,timed_endpoints,52282
-dcc_top,wire_length_um,412487
+dcc_top,timed_endpoints,52298
+dcc_top,wire_length_um,415046
