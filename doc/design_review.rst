@@ -272,10 +272,11 @@ nothing was run for it; the runs named below measure them.
      - Serious
      - Budgets derived level by level from the library at SS (555 ps in
        all); a trunk of BUFx12f SLVT every 150 um on 0.16 um wide M6 and
-       M7; every clock gate split into copies of at most 40 flops and sized
-       to ICGx8DC, so that it drives its flops directly.
+       M7, its east-west runs on a lane without rails in the north strip;
+       every clock gate split into copies of at most 40 flops and sized to
+       ICGx8DC, so that it drives its flops directly.
      - ``runs/clock_budget.rst``; the partition's tree report; the flat
-       clock report at SS and FF.
+       clock report at SS and FF (``runs/trunk_lane.rst``).
    * - C3
      - Clocking the link input registers 35 ps early erases the staging
        SRAM pins' lead, and the SRAMs' 50 ps hold then needs about five

@@ -11,14 +11,14 @@ reuse it on its own. The ports and their behaviour are specified in
 
 The figures below come from the hand-off of the release build
 (``runs/release.rst``): one ``make signoff`` from a clean clone of commit
-bcd8660, with the partition's and the top's final databases, the parasitics
+fbde65d, with the partition's and the top's final databases, the parasitics
 from their sign-off extraction, and ``make handoff`` run on them. Each
 table names the hand-off file or the run that it comes from, and
-``runs/closure_third_pass.rst`` and ``runs/closure_axi_outputs.rst`` give
-the runs that led to these layouts. Where the hand-off has no figure, the
-text says that it was not measured. Both levels end SIGNOFF PASS and flat
-timing passes; the block is not signed off as a whole, because the
-insertion delay misses (see the README and ``signoff/pending``).
+``runs/closure_third_pass.rst``, ``runs/closure_axi_outputs.rst`` and
+``runs/trunk_lane.rst`` give the runs that led to these layouts. Where the
+hand-off has no figure, the text says that it was not measured. Both levels
+end SIGNOFF PASS, and flat timing and the flat clock report pass, so the
+block is signed off.
 
 Hand-off views
 --------------
@@ -170,14 +170,14 @@ drops:
 ========  ===============  ===========  ===========
 Rail      Partition        Top          Sum
 ========  ===============  ===========  ===========
-VDD       0.75%            1.08%        1.83%
-VSS       0.63%            0.88%        1.51%
+VDD       0.75%            1.26%        2.01%
+VSS       0.67%            1.02%        1.69%
 ========  ===============  ===========  ===========
 
 The sum adds the worst drop of each level, so it overstates the drop at
 any one cell, because the two worst points need not coincide.
 ``make own-ir_drop_sum`` adds them from the runs' reports; in the release
-build it gives 1.829% on VDD and 1.507% on VSS.
+build it gives 2.013% on VDD and 1.685% on VSS.
 
 For IR analysis each 64x256 macro takes 2.0 mW and each 128x64 macro
 1.2 mW. The block holds 16 and 32 of them.
@@ -197,24 +197,26 @@ Deliver ``core_clk`` to the block pin at the middle of the west edge.
 The block's clock tree starts there, so its insertion delay counts from the
 pin. A trunk of BUFx12f SLVT buffers, one every 150 um on 0.16 um wide M6
 and M7, carries the clock along the block, with two flop taps in the
-channel of every station. Each partition's clock gates are split into
-copies that drive their flops directly and sized to ICGx8DC. The timing
-views carry the insertion delay, and the flat clock report measures it
+channel of every station. Its east-west runs lie on a lane without rails
+along the middle of the north channel's cell strip. Each partition's clock
+gates are split into copies that drive their flops directly and sized to
+ICGx8DC. The timing views carry the insertion delay, and the flat clock
+report measures it
 (``build/handoff/flat/clock_SS.log`` and ``clock_FF.log``):
 
 ==============================================  ==============  ==============  ===============
 Figure                                          SS              FF              Target
 ==============================================  ==============  ==============  ===============
-Insertion, block pin to the latest sink         617.1 ps        454.2 ps        at most 595 ps
-Earliest sink                                   540.0 ps        390.3 ps
-Skew over 145,797 core flops and 80 SRAM pins   77.1 ps         63.9 ps         at most 100 ps
+Insertion, block pin to the latest sink         584.5 ps        422.2 ps        at most 595 ps
+Earliest sink                                   522.3 ps        370.3 ps
+Skew over 145,797 core flops and 80 SRAM pins   62.2 ps         51.9 ps         at most 100 ps
 ==============================================  ==============  ==============  ===============
 
-Insertion misses its target at SS by 22.1 ps, so the block is late against
-a chip tree balanced to 595 ps. Every crossing between the clocks goes
-through a synchronizer or a four-phase handshake, and each level bounds it
-to 943 ps with ``set_max_delay -ignore_clock_latency``. Your tree needs no
-relation between the two clocks.
+Insertion meets its target at SS with 10.5 ps to spare. Every crossing
+between the clocks goes through a synchronizer or a four-phase handshake,
+and each level bounds it to 943 ps with ``set_max_delay
+-ignore_clock_latency``. Your tree needs no relation between the two
+clocks.
 
 Resets
 ------
@@ -377,24 +379,24 @@ Worst over the eight copies, from ``build/handoff/port_budgets.txt``:
 =========================  ======  ========  ==========  ===========  ===============================
 Group                      Side    Budget    Implied     Headroom     Worst pin
 =========================  ======  ========  ==========  ===========  ===============================
-AXI                        in      530       661.2       -131.2       ``u_ch3/axi_awaddr[16]``
-AXI                        out     530       555.0       -25.0        ``u_ch1/axi_rdata[42]``
-HBM                        in      440       603.3       -163.3       ``u_ch3/hbm_rx_data[229]``
-HBM                        out     440       451.7       -11.7        ``u_ch1/hbm_tx_data[200]``
-``mem_req_*``              in      471.5     1,903.7     -1,432.2     ``u_ch7/mem_req_ready``
-``mem_req_*``              out     471.5     397.1       74.4         ``u_ch1/mem_req_valid``
-``chain_e_*``              in      300       1,882.7     -1,582.7     ``u_ch7/chain_e_out_ready``
-``chain_e_*``              out     300       463.2       -163.2       ``u_ch5/chain_e_out_valid``
-``chain_w_*``              in      300       315.7       -15.7        ``u_ch7/chain_w_in_data[140]``
-``chain_w_*``              out     300       441.0       -141.0       ``u_ch1/chain_w_out_valid``
+AXI                        in      530       655.3       -125.3       ``u_ch1/axi_arlen[0]``
+AXI                        out     530       558.3       -28.3        ``u_ch3/axi_rdata[42]``
+HBM                        in      440       589.8       -149.8       ``u_ch1/hbm_rx_data[49]``
+HBM                        out     440       456.7       -16.7        ``u_ch1/hbm_tx_data[200]``
+``mem_req_*``              in      471.5     1,664.6     -1,193.1     ``u_ch7/mem_req_ready``
+``mem_req_*``              out     471.5     458.1       13.4         ``u_ch0/mem_req_valid``
+``chain_e_*``              in      300       1,648.1     -1,348.1     ``u_ch7/chain_e_out_ready``
+``chain_e_*``              out     300       473.6       -173.6       ``u_ch1/chain_e_in_ready``
+``chain_w_*``              in      300       351.0       -51.0        ``u_ch7/chain_w_in_data[74]``
+``chain_w_*``              out     300       486.2       -186.2       ``u_ch6/chain_w_out_valid``
 =========================  ======  ========  ==========  ===========  ===============================
 
 Only the ``mem_req_*`` outputs stay within their budget on this measure,
 while the top's sign-off, which times the same paths through the
 partition's views, passes at every corner. The measure joins two readings
 of the boundary: the top's view session places the partition pins about
-10 ps earlier than the flat report (327.7 to 340.7 ps against 337.6 to
-350.6 ps), and the arrival at a pin is set against the copy's mean flop
+11 ps earlier than the flat report (301.8 to 308.3 ps against 312.6 to
+319.1 ps), and the arrival at a pin is set against the copy's mean flop
 arrival, not against the registers that capture it. Its excesses have not
 been traced path by path, so they are not known to be failing paths; the
 two ready inputs of ``u_ch7``, which arrive more than a period after the
@@ -407,17 +409,17 @@ Clock-latency budget
 The partition's own tree takes its ``core_clk`` pin to every flop and SRAM
 clock pin. Its figures, from the flat clock report through
 ``build/handoff/clock_latency_budget.txt``, agree in all eight copies
-within 1.6 ps at SS and 1.0 ps at FF. The table gives the range over the
+within 1.1 ps at SS and 0.7 ps at FF. The table gives the range over the
 copies:
 
 ========================================  ================  ================
 Figure                                    SS (ps)           FF (ps)
 ========================================  ================  ================
-Pin to flops, minimum                     228.5 to 230.1    155.7 to 156.7
-Pin to flops, mean                        247.8 to 249.4    172.3 to 173.3
-Pin to flops, maximum                     264.5 to 266.1    187.8 to 188.8
-Pin to SRAM clock pins                    202.3 to 223.6    137.1 to 161.1
-Top's arrival at the eight partition      337.6 to 350.6    253.0 to 265.4
+Pin to flops, minimum                     228.4 to 229.5    155.6 to 156.3
+Pin to flops, mean                        247.6 to 248.6    172.2 to 172.9
+Pin to flops, maximum                     264.3 to 265.4    187.7 to 188.4
+Pin to SRAM clock pins                    209.6 to 222.7    142.9 to 160.7
+Top's arrival at the eight partition      312.6 to 319.1    227.3 to 233.8
 pins (block pin to partition pin)
 ========================================  ================  ================
 
@@ -429,11 +431,11 @@ the mean of its feeding registers:
 SRAM clock pin                                SS (ps)     FF (ps)
 ============================================  ==========  ==========
 ``u_staging.g_sram[0]`` ``clk``               29.7        12.9
-``u_staging.g_sram[1]`` ``clk``               26.5        21.7
-``u_victim.g_rf[0]`` ``wclk``, ``rclk``       33.9, 39.1  26.1, 29.1
-``u_victim.g_rf[1]`` ``wclk``, ``rclk``       40.2, 44.7  31.4, 34.5
-``u_victim.g_rf[2]`` ``wclk``, ``rclk``       41.0, 43.1  31.6, 32.8
-``u_victim.g_rf[3]`` ``wclk``, ``rclk``       46.4, 52.2  37.1, 40.5
+``u_staging.g_sram[1]`` ``clk``               26.7        21.8
+``u_victim.g_rf[0]`` ``wclk``, ``rclk``       34.0, 39.1  26.1, 29.0
+``u_victim.g_rf[1]`` ``wclk``, ``rclk``       40.2, 44.6  31.4, 34.5
+``u_victim.g_rf[2]`` ``wclk``, ``rclk``       41.0, 43.0  31.6, 32.8
+``u_victim.g_rf[3]`` ``wclk``, ``rclk``       30.0, 35.7  27.6, 31.0
 ============================================  ==========  ==========
 
 The port budgets count from the mean clock arrival at the port registers,
@@ -445,10 +447,10 @@ outputs through any logic) against that mean, positive when later:
 Group                      SS (ps)     FF (ps)     Registers
 =========================  ==========  ==========  ===========
 AXI                        -1.0        -0.7        1,260
-HBM                        +3.3        +2.2        1,247
+HBM                        +3.3        +2.3        1,247
 ``mem_req_*``              -3.3        -2.5        357
 ``chain_w_*``              +0.6        +0.6        263
-Test                       -2.3        -1.9        18
+Test                       -2.3        -2.0        18
 =========================  ==========  ==========  ===========
 
 The hand-off gives no group for the eastbound chain, whose ports cross the
@@ -464,19 +466,19 @@ report checks the tree against budgets derived from the library
 ==========================================  ==========  ===========  ===========
 Budget                                      Limit       SS           FF
 ==========================================  ==========  ===========  ===========
-Block pin to every partition pin            310 ps      350.6 ps     265.4 ps
-Spread of the partition pins                20 ps       13.0 ps      12.4 ps
-Partition pin to its latest sink            245 ps      266.1 ps     188.8 ps
-Skew within a partition                     60 ps       62.2 ps      50.7 ps
-Top's flops against the partitions' mean    20 ps       0.4 ps       11.7 ps
+Block pin to every partition pin            310 ps      319.1 ps     233.8 ps
+Spread of the partition pins                20 ps       6.5 ps       6.4 ps
+Partition pin to its latest sink            245 ps      265.4 ps     188.4 ps
+Skew within a partition                     60 ps       54.7 ps      44.7 ps
+Top's flops against the partitions' mean    20 ps       3.1 ps       13.8 ps
 ==========================================  ==========  ===========  ===========
 
-At SS the trunk is 28 to 41 ps and the partition's tree 21 ps over its
-budget, which is why insertion misses its target after four attempts
-(``runs/closure_third_pass.rst``, ``runs/clock_levels.rst``). The top's flops (572.6 to 617.1 ps at
-SS) stand 0.4 ps before the partitions' mean at SS and 11.7 ps before it
-at FF, since their delay chains of BUFx2 cells lose more delay from SS to
-FF than the partitions' trees do. The partition's AXI inputs carry their
+At SS the trunk is up to 9 ps and the partition's tree 20 ps over its
+budget, and their sum meets the insertion target
+(``runs/trunk_lane.rst``). The top's flops (542.8 to 584.1 ps at SS)
+stand 3.1 ps before the partitions' mean at SS and 13.8 ps before it at
+FF, since their delay chains of BUFx2 cells lose more delay from SS to FF
+than the partitions' trees do. The partition's AXI inputs carry their
 -10 ps minimum for that reason.
 
 Flat timing
@@ -488,15 +490,16 @@ copy and every loaded net annotated (``build/handoff/flat/timing_*.log``):
 ==================  =================  =================
 Mode and corner     Setup              Hold
 ==================  =================  =================
-``func``, SS        +11.3 ps           +26.9 ps
-``func``, FF        +150.6 ps          +5.1 ps
-``shift``, SS       +145.7 ps          +25.9 ps
-``shift``, FF       +797.7 ps          +5.1 ps
+``func``, SS        +0.5 ps            +41.2 ps
+``func``, FF        +149.8 ps          +11.3 ps
+``shift``, SS       +11.0 ps           +25.9 ps
+``shift``, FF       +797.7 ps          +8.8 ps
 ==================  =================  =================
 
 Setup and hold pass at both corners in both modes. The closest setup
-paths at SS are AXI inputs into ``u_ch5`` and ``u_ch3`` and the
-partitions' AXI read data outputs. The top's own timing reads those
+paths at SS are far-memory inputs into ``u_rsp_station7``, whose hold
+padding the top's ECO sizes (``constraints/dcc_top_eco.sdc``), and AXI
+inputs into ``u_ch5`` and ``u_ch0``. The top's own timing reads those
 outputs 52 to 56 ps kinder than the flat run, because the register that
 its budgets count from is clocked later than the flat mean, so both ECO
 stages aim the AXI outputs inside their budgets

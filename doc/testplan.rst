@@ -197,20 +197,19 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - sign-off ``slack``, ``corners``, ``parasitics``
      - sign-off ``slack``, ``corners``, ``parasitics``
      - Pass at both levels in every mode and corner: the partition by
-       +35.2 ps of setup at SS and +10.2 ps of hold at FF, the top by +10.5
-       ps and +2.1 ps, after the ECO stage of each level.
+       +33.3 ps of setup at SS and +10.2 ps of hold at FF, the top by +0.1
+       ps and +8.8 ps, after the ECO stage of each level.
    * - Flat timing across the hierarchy
      - not applicable
      - ``make own-flat_timing``
-     - Pass at both corners in both modes: setup +11.3 ps at SS and hold
-       +5.1 ps at FF in ``func`` (``runs/closure_axi_outputs.rst``).
+     - Pass at both corners in both modes: setup +0.5 ps at SS and hold
+       +11.3 ps at FF in ``func`` (``runs/trunk_lane.rst``).
    * - Port budgets, skew at port registers, flat skew and insertion delay
      - sign-off ``clocks``
      - sign-off ``clocks``, ``make own-flat_clock``
-     - Pass at both levels (``clocks``). Miss (``flat_clock``): insertion 617.1 ps
-       at SS against 595 after four attempts, with the trunk and the
-       partition's tree both over their budgets. Skew 77.1 ps at SS and 63.9
-       ps at FF meets its 100 ps.
+     - Pass at both levels (``clocks``) and in ``flat_clock``: insertion
+       584.5 ps at SS and 422.2 ps at FF against 595, skew 62.2 ps at SS and
+       51.9 ps at FF against 100 (``runs/trunk_lane.rst``).
    * - Slew, capacitance and fanout
      - sign-off ``electrical``
      - sign-off ``electrical``
@@ -223,9 +222,9 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - the same
      - Pass at both levels in ``placement``, ``routing``, ``grid`` and
        ``ir``. The kit has no antenna rules, so ``antenna`` does not apply.
-       The worst static drops are 0.75% (VDD) and 0.63% (VSS) at the
-       partition and 1.08% and 0.88% at the top. ``make own-ir_drop_sum``
-       passes: 1.83% on VDD and 1.51% on VSS for both levels together.
+       The worst static drops are 0.75% (VDD) and 0.67% (VSS) at the
+       partition and 1.26% and 1.02% at the top. ``make own-ir_drop_sum``
+       passes: 2.01% on VDD and 1.69% on VSS for both levels together.
    * - DRC and LVS
      - sign-off ``drc``, ``lvs``
      - sign-off ``drc``, ``lvs``
@@ -235,8 +234,8 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
    * - Hold buffers, SLVT share and utilization
      - ``make own-cell_shares``
      - ``make own-cell_shares``
-     - Pass on the final layouts of the release build: hold buffers 1.65%
-       and SLVT cells 11.84% of the flat cell area, and the partition's utilization
+     - Pass on the final layouts of the release build: hold buffers 1.81%
+       and SLVT cells 11.67% of the flat cell area, and the partition's utilization
        54.9% on its floorplan (61.1% routed, reported only).
    * - Floorplan and scan targets (keep-outs, pin sides, macro orientation,
        chains, layers)

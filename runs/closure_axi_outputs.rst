@@ -144,7 +144,8 @@ cells 11.84% flat. The pictures in ``runs/`` (``dcc_top_route.png``,
 ``dcc_top_small.png``, ``dcc_channel_route.png`` and
 ``dcc_top_density.png``) were drawn from this run's final DEFs by
 ``make top-route-picture``, ``make top-density`` and
-``scripts/picture.tcl``.
+``scripts/picture.tcl``. They have since been drawn again from
+release 1.2 (``trunk_lane.rst``).
 
 Not checked: the AXI outputs' 60 ps aim at the top was set from the 20
 worst flat outputs of one layout; a later layout can differ, and only the

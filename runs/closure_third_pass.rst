@@ -203,4 +203,5 @@ area, which the target does not judge (it takes the flat share, 1.77%).
 The pictures in ``runs/`` (``dcc_top_route.png``, ``dcc_top_small.png``,
 ``dcc_channel_route.png`` and ``dcc_top_density.png``) were drawn from
 this run's final DEFs by ``flow/dcc_top/picture.tcl``,
-``scripts/picture.tcl`` and ``scripts/congestion_map.py``.
+``scripts/picture.tcl`` and ``scripts/congestion_map.py``. They have since been drawn again from
+release 1.2 (``trunk_lane.rst``).

@@ -77,6 +77,10 @@ dcc_channel  (trial)      GDS        +11.0       0           +4.9    not judged 
                                                                                   kept
 dcc_channel  (trial)      GDS        +12.2       0           +0.8    not judged   not    not kept    ``trunk_lane``
                                                                                   kept
+dcc_channel  88530fc      GDS        +35.2       0           +10.2   not judged   0      11,854      ``trunk_lane``
+dcc_top      88530fc      GDS        met         0           -6.8    14 tracks    0      6,514       ``trunk_lane``
+dcc_channel  fbde65d      GDS        +33.3       0           +10.2   not judged   0      11,854      ``release``
+dcc_top      fbde65d      GDS        +0.1        0           +8.8    28 tracks    0      6,703       ``release``
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
 
 The run at f57b85b follows three RTL and constraint changes after c9d2b67

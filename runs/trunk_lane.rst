@@ -6,8 +6,11 @@ SS, against a target of 595 ps. ``clock_levels.rst`` traced a third of each
 trunk stage's resistance to the V6 cuts where the wide M6 wire steps over
 the north strip's via stacks, and found that a lane without rails did not
 help much because the router still laid the trunk beside it. This attempt
-keeps the trunk on the lane. It meets the target on a trial of the top
-with the release 1.1 partition, and the flow now builds it (88530fc).
+keeps the trunk on the lane. It met the target on a trial of the top
+with the release 1.1 partition, and the flow builds it since 88530fc.
+With two further changes, to the partition's macro clocks and to the
+top's far-memory hold, the release 1.2 build meets it at 584.5 ps and
+ends SIGNOFF PASS at both levels.
 
 Change
 ------
@@ -33,6 +36,13 @@ The ring clock's tree is held to M2 to M5 (the routing-layer hook in
 ``tools/``), because its long M6 runs along the north channel took lane
 tracks in the trials below. At 200 MHz it has the slack for the lower
 layers.
+
+.. image:: dcc_top_lane.png
+
+A 24 um stretch of the north strip of the release build, from x 226 um
+(``make top-route-picture``, ``final_lane.png``): the rows of rails above
+and below, the lane between them with the trunk's runs on M6, and the M7
+jumpers to the trunk buffers on the row above the lane.
 
 How it was judged
 -----------------
@@ -189,3 +199,48 @@ none                        -6.8 ps (217 endpoints)    met (first make signoff)
 
 With 41 ps the ECO added 438 cells. The closest setup paths are then AXI
 inputs into the partitions, which the change does not touch.
+
+Release build
+-------------
+
+The second ``make signoff``, from a clean clone of fbde65d, which holds
+all three changes, ended SIGNOFF PASS at both levels, and every one of the
+project's own checks passed (``release.rst``)::
+
+    flat clock func slow: insertion 584.5 ps (at most 595), skew 62.2 ps (at most 100), earliest sink 522.3 ps
+    flat clock budget func slow: block pin to partition pins 312.6 to 319.1 ps (at most 310, OVER), spread 6.5 ps (at most 20, within)
+    flat clock budget func slow: partition insertion 265.4 ps (at most 245, OVER), partition skew 54.7 ps (at most 60, within)
+    flat clock func fast: insertion 422.2 ps (at most 595), skew 51.9 ps (at most 100), earliest sink 370.3 ps
+    flat setup func slow: WNS 0.5 ps, TNS 0.0 ps, endpoints failing 0
+    flat hold func fast: WNS 11.3 ps, TNS 0.0 ps, endpoints failing 0
+
+==========================================  ============  ============
+Figure, SS unless named                     Release 1.1   Release 1.2
+==========================================  ============  ============
+Insertion                                   617.1 ps      584.5 ps
+Block pin to the partition pins             337.6 to      312.6 to
+                                            350.6 ps      319.1 ps
+Partition pin to its latest sink            266.1 ps      265.4 ps
+Spread within a partition                   62.2 ps       54.7 ps
+Skew, all flops and SRAM pins               77.1 ps       62.2 ps
+Insertion at FF                             454.2 ps      422.2 ps
+Flat setup, func                            +11.3 ps      +0.5 ps
+Flat hold at FF, func                       +5.1 ps       +11.3 ps
+Top's sign-off setup and hold               +10.5 ps,     +0.1 ps,
+                                            +2.1 ps       +8.8 ps
+Top's static IR drop, VDD                   1.08%         1.26%
+==========================================  ============  ============
+
+The top was built again over the views of the partition with the macro
+clock delay, so its layout differs from the first ``make signoff``'s; its
+trunk reached the latest partition pin 4.8 ps sooner, and insertion is 4.8
+ps below that run's 589.3 ps. The pictures in ``runs/``
+(``dcc_top_route.png``, ``dcc_top_small.png``, ``dcc_top_lane.png``,
+``dcc_channel_route.png`` and ``dcc_top_density.png``) were drawn from this
+build's final DEFs by ``flow/dcc_top/picture.tcl``, ``scripts/picture.tcl``
+and ``scripts/congestion_map.py``. The
+global router ended with an overflow of 28 tracks at the south edge's
+pins (release 1.1: 8), which the detailed router cleared. The setup
+margins are thin: +0.1 ps in the top's sign-off on AXI inputs into
+``u_ch5``, and +0.5 ps in flat timing on a far-memory input, whose hold
+padding the top's ECO sizes.
