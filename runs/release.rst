@@ -1,6 +1,93 @@
 Release builds
 ==============
 
+Release 1.2
+-----------
+
+Release 1.2 was built by one ``make signoff`` and then one ``make
+handoff`` in a clean clone of commit fbde65d, with ``build/`` a link to an
+empty folder. It differs from release 1.1 in the trunk's lane in the north
+strip (88530fc, 29eb9a9), the partition ECO's macro clock delay (a518ad8)
+and the hold padding of the far-memory inputs in the top's ECO (fbde65d);
+``trunk_lane.rst`` gives the trials behind each. The commits after fbde65d
+change the records, documents and pictures only.
+
+The machine has 15 cores and 47 GB of memory. The flow ran with 8 threads
+and each whole sign-off run with 8 jobs. Beside it ran, until 09:55, the
+top's whole sign-off run of the first ``make signoff`` with the lane
+(88530fc, whose top failed ``slack``; ``trunk_lane.rst``), from 10:13 the
+partition's release run below, and from 10:36 to 11:05 a dry run of CI in
+another clone. Load average and memory in use, sampled
+every five minutes:
+
+==========  ==============  ==========
+Time        Load (1 min)    Memory
+==========  ==============  ==========
+09:11       20.5            27 GB
+09:31       15.6            25 GB
+09:51       3.1             15 GB
+10:16       16.3            33 GB
+10:31       14.1            25 GB
+10:46       15.9            35 GB
+11:01       6.7             3 GB
+==========  ==============  ==========
+
+=====================================================  ===========
+Step                                                   Time
+=====================================================  ===========
+``make signoff``, 09:09 to 11:05                       115 min 5 s
+  synthesis and flow of both levels, with the ECOs     about 9 min
+  the partition's whole sign-off run                   about 35 min
+  the top's whole sign-off run                         about 67 min
+  the project's own checks                             about 4 min
+``make handoff``                                       4 min 29 s
+=====================================================  ===========
+
+::
+
+    check signoff_dcc_channel: passed (SIGNOFF PASS)
+    check signoff_dcc_top: passed (SIGNOFF PASS)
+    check scan_shift_dcc_channel: passed
+    check scan_shift_dcc_top: passed
+    check four_state_reset_dcc_channel: passed
+    check four_state_reset_dcc_top: passed
+    check flat_timing: passed
+    check flat_clock: passed
+    check cell_shares: passed
+    check ir_drop_sum: passed
+    check floorplan_dcc_channel: passed
+    check floorplan_dcc_top: passed
+    make signoff: every step ran; open items stand in signoff/pending
+    handoff check: PASS
+    make handoff: build/handoff holds 36 files
+
+``signoff/pending`` is empty, so no step was listed. The figures are in
+``trunk_lane.rst`` and the README's targets table, and the sign-off
+figures in ``signoff.csv``.
+
+The clone stood where no copy of the locked limits lay beside it, so its
+sign-off runs reported ``lock`` as not applicable; the release runs below,
+in the working checkout, passed it.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` ran at each level in the
+working checkout on the clone's build, each with its own ``--out``: the
+partition with 6 jobs from 10:13 to 10:53, beside the top's whole run of
+``make signoff``, and the top with 8 jobs from 11:21 to 12:30::
+
+    SIGNOFF PASS dcc_channel: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcc_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+The partition's run took 39 min 48 s and the top's 69 min 23 s. Each also
+passed ``record``, which compares its figures with ``signoff.csv``. A
+first release run of the top, from 11:02, ended after 18 minutes with
+SIGNOFF FAIL because the disk had filled with the builds of the trials
+(``No space left on device`` in ``mutants``, and no output from the DRC
+deck, the timing sessions and the VSS drop). The trials' builds were
+removed and the run was started again in an empty ``--out``.
+
 Release 1.1
 -----------
 
