@@ -280,3 +280,6 @@ own-ir_drop_sum:
 
 # Hand-off views
 include Makefile.handoff
+
+# Functional ECO on the released databases
+include Makefile.eco

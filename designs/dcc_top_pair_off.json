@@ -1,0 +1,108 @@
+{
+  "top": "dcc_top",
+  "files": [
+    "build/eco/pair_off/rtl/dcc_pkg.sv",
+    "build/eco/pair_off/rtl/dcc_sync.sv",
+    "build/eco/pair_off/rtl/dcc_reset_sync.sv",
+    "build/eco/pair_off/rtl/dcc_clock_gate.sv",
+    "build/eco/pair_off/rtl/dcc_sram_64x256.sv",
+    "build/eco/pair_off/rtl/dcc_rf_128x64.sv",
+    "build/eco/pair_off/rtl/dcc_skid_buffer.sv",
+    "build/eco/pair_off/rtl/dcc_queue.sv",
+    "build/eco/pair_off/rtl/dcc_first_one.sv",
+    "build/eco/pair_off/rtl/dcc_ring_node.sv",
+    "build/eco/pair_off/rtl/dcc_block_parser.sv",
+    "build/eco/pair_off/rtl/dcc_decompress.sv",
+    "build/eco/pair_off/rtl/dcc_compress.sv",
+    "build/eco/pair_off/rtl/dcc_axi_if.sv",
+    "build/eco/pair_off/rtl/dcc_read_track.sv",
+    "build/eco/pair_off/rtl/dcc_hazard.sv",
+    "build/eco/pair_off/rtl/dcc_staging.sv",
+    "build/eco/pair_off/rtl/dcc_victim.sv",
+    "build/eco/pair_off/rtl/dcc_hbm_if.sv",
+    "build/eco/pair_off/rtl/dcc_mem_if.sv",
+    "build/eco/pair_off/rtl/dcc_channel.sv",
+    "build/eco/pair_off/rtl/dcc_req_station.sv",
+    "build/eco/pair_off/rtl/dcc_rsp_station.sv",
+    "build/eco/pair_off/rtl/dcc_fm_port.sv",
+    "build/eco/pair_off/rtl/dcc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dcc_top_tb",
+    "files": [
+      "build/eco/pair_off/tb/dcc_ref_pkg.sv",
+      "build/eco/pair_off/tb/dcc_bench_pkg.sv",
+      "build/eco/pair_off/tb/dcc_axi_manager.sv",
+      "build/eco/pair_off/tb/dcc_hbm_model.sv",
+      "build/eco/pair_off/tb/dcc_far_model.sv",
+      "build/eco/pair_off/tb/dcc_ring_driver.sv",
+      "models/ICGx1_ASAP7_75t_R.sv",
+      "build/eco/pair_off/tb/dcc_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=miss",
+      "+test=ring",
+      "+test=core_reset +verilator+rand+reset+2",
+      "+test=ring_reset",
+      "+test=random +seed=3",
+      "+test=sweep",
+      "+test=collisions",
+      "+test=errors",
+      "+test=interleave",
+      "+test=reset_sweep"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/pair_off/tb/dcc_ref_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64",
+    "dcc_channel"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dcc_top/config.mk",
+    "sdc": [
+      "constraints/dcc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_blocks_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
