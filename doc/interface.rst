@@ -404,7 +404,24 @@ latency), counted from that edge to the edge at which the first R beat is
 transferred with ``axi_rready`` held at 1. Hits run at the link's full rate,
 one block every two cycles. Writes are placed at the compressor's rate: one
 line every ``64 / COMPRESS_BYTES`` cycles, and at least 240 lines every 1,000
-cycles with the controller model above.
+cycles with the controller model above and ``pair_off`` 0.
+
+With ``pair_off`` 1, a placement into a block that holds the dirty partner
+of its line also costs a writeback, two beats on ``mem_req``, and the
+writebacks then set the rate. The top's eastbound chain carries one beat a
+cycle for all eight partitions, so under saturation each partition gets 125
+beats every 1,000 cycles. When all eight channels write both lines of their
+pairs, one placement in two evicts a dirty partner, and each channel places
+about 125 lines every 1,000 cycles. When a channel rewrites the two lines of
+one pair in turn, every placement evicts the other line, and a line's next
+writeback waits for the acknowledgement of its last (see `Writebacks`_).
+Once its staging and victim buffers have filled, the channel then places at
+most two lines per writeback round trip. That is at most 2,000 / W lines
+every 1,000 cycles, where W is the number of cycles from the transfer of a
+writeback's beat 0 on ``mem_req`` to the arrival of its acknowledgement. At
+the top, W for partition k is at least far memory's own delay, from the
+``fm_req`` transfer to the ``fm_rsp`` transfer, plus 2(8 - k) cycles in the
+station registers.
 
 What happens to a request
 -------------------------
@@ -458,11 +475,15 @@ locked index waits at the head of the queue.
 Merging a line into its block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The new line keeps its partner when it compresses (any encoding but RAW), and
-the other slot holds a valid compressed line with the same tag. The new
-block then holds the new line in its slot and the partner unchanged.
-Otherwise the new line takes the block alone, compressed in its slot or RAW
-in the whole payload, and the other slot is invalid.
+The new line keeps its partner when ``pair_off`` is 0 (see `Pairing
+switch`_), the new line compresses (any encoding but RAW), and the other slot
+holds a valid compressed line with the same tag. The new block then holds the
+new line in its slot and the partner unchanged. Otherwise the new line takes
+the block alone, compressed in its slot or RAW in the whole payload, and the
+other slot is invalid. With ``pair_off`` 1 every block that a placement
+writes therefore holds one valid line. A block that already holds two lines
+is read, hit and decoded as before, and it keeps both until one of them, or
+a line of another tag, is placed into it.
 
 Every line that the old block held, other than an older copy of the new line
 itself, and that does not remain in the new block, is evicted. A dirty
@@ -509,7 +530,10 @@ Read and write to one line, read accepted after the B      The read returns the 
 Read and write to one line, read accepted before the B     Free: old or new data.
 Two writes to one line                                     B responses in AW order; the later write's data stays.
 Writes to the two lines of one pair                        Both are placed; the second waits for the first's
-                                                           unlock. Both stay in the block if both compress.
+                                                           unlock. Both stay in the block if both compress
+                                                           and ``pair_off`` is 0.
+Placements while a CTRL write changes ``pair_off``         Each uses the old or the new value, with one change
+                                                           point per partition (see `Pairing switch`_).
 Read of a line in staging                                  Served from staging, not from HBM.
 Read of a line in the victim buffer                        Served from the victim buffer until a newer copy is
                                                            placed or the writeback is acknowledged.
@@ -555,7 +579,7 @@ Registers of a partition
 Address  Name          R/W   Reset     Bits
 =======  ============  ====  ========  ===========================================
 0x00     ID            R     0xD1      Constant
-0x01     CTRL          R/W   0x00      [0] enable, [1] sweep
+0x01     CTRL          R/W   0x00      [0] enable, [1] sweep, [2] pair_off
 0x02     CHSEL         R/W   0x00      [5:0] channel select, address bits [12:7]
 0x03     SWEEP_LAST0   R/W   0xFF      Last block index swept, bits [7:0]
 0x04     SWEEP_LAST1   R/W   0xFF      Bits [15:8]
@@ -576,6 +600,42 @@ a few ring cycles late.
 The AXI port is open (``axi_awready`` and ``axi_arready`` may be 1) only when
 the core has a copy, its enable bit is 1, and either its sweep bit is 0 or
 the sweep is done.
+
+Pairing switch
+~~~~~~~~~~~~~~
+
+CTRL bit 2, ``pair_off``, stops placements from keeping a partner in the
+block (see `Merging a line into its block`_). The bit exists from release
+1.3 on. Release 1.2 ignores writes to it and reads it as 0, and both
+releases read 0xD1 from ID, so you tell them apart with the probe described
+under `Initialization`_.
+
+Each placement reads the core's copy of ``pair_off`` when its merge decision
+is made. The decision is registered, and a placement whose decision is
+registered completes as decided whatever the copy does afterwards. Seen at
+the ports, the decision falls after beat 1 of the block that the placement
+reads is transferred on ``hbm_rx`` and before beat 0 of the block that it
+writes is transferred on ``hbm_tx``. When a CTRL write changes ``pair_off``
+in mid-traffic, the placements of the partition use the values as follows.
+
+- Every placement decided before the edge at which the write's data byte is
+  transferred on ``ring_in`` uses the old value.
+- Every placement decided after the copy is confirmed uses the new value.
+  The copy is confirmed at the edge at which the data byte of a STATUS read
+  that was issued after the write, and that shows bit 0 as 0, is transferred
+  on ``ring_out``.
+- A placement decided in between may use either value. The partition changes
+  over at exactly one point in that window: once one of its placements has
+  used the new value, every later one uses it too.
+
+The rule holds for one write at a time. To change the setting again, wait
+until STATUS bit 0 reads 0 first. After a ring reset alone CTRL reads 0
+while the core keeps its copy, and the next write to any core setting
+carries ``pair_off`` 0 to the core under the same rule.
+
+A core reset clears the core's copy to 0. The copy that opens the port
+again reloads it from CTRL, and no placement is decided before that copy, so
+seen from the ports the setting survives a core reset.
 
 Registers of the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -602,7 +662,15 @@ behind it. Sweep done stays set until the next core reset, so writing the sweep
 bit again does not start another sweep. Software sets CHSEL, SWEEP_LAST
 and then CTRL to 0x03, and waits for STATUS bit 4. Software that knows the
 HBM contents (a testbench that starts with empty blocks, or a core reset that
-keeps the cache) sets CTRL to 0x01 and skips the sweep.
+keeps the cache) sets CTRL to 0x01 and skips the sweep. Either value may
+have bit 2 set to turn pairing off.
+
+Software that needs to know whether the partition has the pairing switch
+probes it while the AXI port is still closed, before it writes the real
+setting: it writes CTRL with 0x04 and reads CTRL back, which returns 0x04
+from release 1.3 and 0x00 from release 1.2. Every CTRL write starts a copy
+to the core, so the probe must not be run on a running channel: its enable
+bit 0 would close the port and its bit 2 would change the pairing.
 
 Resets
 ------
