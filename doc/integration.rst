@@ -261,7 +261,7 @@ the next ``sop``.
 Address  Register         R/W   Reset   Bits
 =======  ===============  ====  ======  ===========================================
 0x00     ID               R     0xD1    0xD0 at the top's node
-0x01     CTRL             R/W   0x00    [0] enable, [1] sweep
+0x01     CTRL             R/W   0x00    [0] enable, [1] sweep, [2] pair_off
 0x02     CHSEL            R/W   0x00    [5:0] channel select, address bits [12:7]
 0x03     SWEEP_LAST0      R/W   0xFF    Last block index swept, bits [7:0]
 0x04     SWEEP_LAST1      R/W   0xFF    Bits [15:8]
@@ -271,23 +271,37 @@ Address  Register         R/W   Reset   Bits
 0x09     SCRATCH          R/W   0x00    No effect
 =======  ===============  ====  ======  ===========================================
 
-The top's node has only ID and SCRATCH. Bring each partition up in this
-order, after both resets have ended:
+The top's node has only ID and SCRATCH. CTRL bit 2 (``pair_off``) exists
+from release 1.3 on, and both releases read 0xD1 from ID. Bring each
+partition up in this order, after both resets have ended:
 
-1. Write ``CHSEL`` with the channel select that the NoC decodes for this
+1. If your software must know the release, probe it: write ``CTRL`` with
+   0x04 and read it back. It returns 0x04 from release 1.3 and 0x00 from
+   release 1.2, which ignores the bit.
+2. Write ``CHSEL`` with the channel select that the NoC decodes for this
    channel. Writebacks rebuild their address bits [12:7] from it, so a
    wrong value writes back to another channel's lines.
-2. Write ``SWEEP_LAST0`` to ``SWEEP_LAST2`` with the last block index to
+3. Write ``SWEEP_LAST0`` to ``SWEEP_LAST2`` with the last block index to
    clear (0xFFFFFF for the whole channel).
-3. Write ``CTRL`` with 0x03. The core takes a copy of the settings and
-   writes an empty block at every index up to ``SWEEP_LAST``, one block
-   every two cycles (about 32 ms for all 2^24 blocks).
-4. Read ``STATUS`` until bit 4 is 1. The AXI port is then open.
+4. Write ``CTRL`` with 0x03, or 0x07 to turn pairing off. The core takes a
+   copy of the settings and writes an empty block at every index up to
+   ``SWEEP_LAST``, one block every two cycles (about 32 ms for all 2^24
+   blocks).
+5. Read ``STATUS`` until bit 4 is 1. The AXI port is then open.
 
 Where the HBM contents are known (empty blocks, or a core reset that keeps
-the cache), write ``CTRL`` with 0x01 instead and skip the sweep. The sweep
-runs once after each core reset, so writing the sweep bit again does not
-repeat it.
+the cache), write ``CTRL`` with 0x01 (or 0x05) instead and skip the sweep.
+The sweep runs once after each core reset, so writing the sweep bit again
+does not repeat it.
+
+Run the probe only while the port is closed. Every CTRL write starts a new
+copy to the core, so probing a running channel writes its enable bit to 0,
+which closes the AXI port, and changes its pairing. You may change
+``pair_off`` on a running channel by writing the whole CTRL value with the
+new bit 2. The new value applies once ``STATUS`` bit 0 reads 0 again, and
+the specification gives the rule for placements in between. A core reset
+keeps the setting, because the copy that opens the port again reloads it
+from ``CTRL``.
 
 Scan
 ----
