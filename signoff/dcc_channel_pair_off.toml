@@ -14,6 +14,29 @@ start = "build/dcc_channel/final/dcc_channel.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the pairing switch is a functional ECO on the signed-off partition"
 
+# The change's own size: three scan flops and about ten gates, with room
+# for seven hold and buffer cells, and about four nets for each of those
+# thirteen cells rerouted, with a few neighbours that the router moves
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60
+
 # Modes
 [[mode]]
 name = "func"
