@@ -137,6 +137,59 @@ expect fail env CHECK_SESSION="${CHECK_SESSION:-false}" PLATFORM_DIR="$platform"
     scripts/handoff_check.sh "$views/check" "$views/short/empty.lef"
 rm -rf "$views"
 
+# Stand-alone constraints on the small partition: the reference pin is
+# resolved on an unplaced DEF (one with the macros must fail), written into a copy that sources nothing,
+# and read back without the helper. The mode file itself, which still
+# sources the helper, and copies with a missing pin, a pin of no register,
+# a port without its delay or another budget must fail the read-back.
+cases=tests/cases/handoff_constraints
+work=$(mktemp -d)
+python3 $flat/lumped_spef.py $flat/channel.v dcc_channel "$work/channel.spef"
+resolve() {
+    env PLATFORM_DIR="$platform" RESOLVE_LEVEL=dcc_channel RESOLVE_MODE=func RESOLVE_DEF=$cases/channel.def \
+        RESOLVE_SPEF="$work/channel.spef" RESOLVE_SDC=$cases/channel_func.sdc RESOLVE_OUT="$work/pins.tsv" \
+        RESOLVE_EFFECTIVE="$work/effective.sdc" "$@" ${CHECK_SESSION:-false} scripts/handoff_reference_pins.tcl
+}
+standalone() {
+    python3 scripts/handoff_standalone_sdc.py --level dcc_channel --mode func --layout $cases/channel.def \
+        --parasitics "$work/channel.spef" "$@"
+}
+constraints() {
+    env PLATFORM_DIR="$platform" READ_TOP=dcc_channel READ_NETLIST=$flat/channel.v READ_SPEF="$work/channel.spef" \
+        READ_WRITTEN="$work/written.sdc" "$@" ${CHECK_SESSION:-false} scripts/handoff_constraints_check.tcl
+}
+expect fail resolve RESOLVE_DEF=$cases/channel_macros.def
+expect fail resolve RESOLVE_LEVEL=dcc_top
+expect fail resolve RESOLVE_SDC=$flat/no_such.sdc
+expect pass resolve
+expect pass standalone --sdc $cases/channel_func.sdc --pins "$work/pins.tsv" --out "$work/func.sdc"
+expect fail standalone --sdc $cases/channel_func.sdc --pins $cases/pins_ring_only.tsv --out "$work/ring_only.sdc"
+expect fail standalone --sdc $cases/channel_mean.sdc --pins $cases/pins.tsv --out "$work/mean.sdc"
+pin=$(awk -F '\t' '$1 == "core_clk" {print $2}' "$work/pins.tsv" | sed 's|[]*.[^$]|\\&|g')
+sed "s|{$pin}|{no_such/CLK}|" "$work/func.sdc" > "$work/missing_pin.sdc"
+sed "s|{$pin}|{clock_root/Y}|" "$work/func.sdc" > "$work/not_register.sdc"
+grep -v "set_output_delay" "$work/func.sdc" > "$work/no_output_delay.sdc"
+sed "s/-max 470/-max 480/" "$work/func.sdc" > "$work/other_budget.sdc"
+expect pass constraints READ_SDC="$work/func.sdc" READ_EXPECTED="$work/effective.sdc"
+expect fail constraints READ_SDC=$cases/channel_func.sdc
+expect fail constraints READ_SDC="$work/missing_pin.sdc"
+expect fail constraints READ_SDC="$work/not_register.sdc"
+expect fail constraints READ_SDC="$work/no_output_delay.sdc"
+expect pass constraints READ_SDC="$work/other_budget.sdc"
+expect fail constraints READ_SDC="$work/other_budget.sdc" READ_EXPECTED="$work/effective.sdc"
+rm -rf "$work"
+
+# Flat reports against their source folder
+reports=$(mktemp -d)
+mkdir "$reports/run" "$reports/same" "$reports/other" "$reports/empty"
+printf 'flat clock func slow: PASS\n' | tee "$reports/run/clock_slow.rpt" "$reports/same/clock_slow.rpt" > /dev/null
+printf 'flat clock func slow: FAILED\n' > "$reports/other/clock_slow.rpt"
+expect pass scripts/handoff_same_reports.sh "$reports/run" "$reports/same"
+expect fail scripts/handoff_same_reports.sh "$reports/run" "$reports/other"
+expect fail scripts/handoff_same_reports.sh "$reports/run" "$reports/empty"
+expect fail scripts/handoff_same_reports.sh "$reports/empty" "$reports/same"
+rm -rf "$reports"
+
 # Gate-level simulations without their netlist
 expect fail scripts/scan_shift.py build/gatesim/no_netlist.v --top dcc_channel --work build/gatesim/no_netlist
 expect fail scripts/reset_x.py build/gatesim/no_netlist.v --top dcc_channel --work build/gatesim/no_netlist

@@ -1,0 +1,30 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN dcc_channel ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 200000 200000 ) ;
+COMPONENTS 5 ;
+    - clock_root BUFx12f_ASAP7_75t_R ;
+    - first DFFHQNx1_ASAP7_75t_R ;
+    - invert INVx1_ASAP7_75t_R ;
+    - ring_flop DFFHQNx1_ASAP7_75t_R ;
+    - second DFFHQNx1_ASAP7_75t_R ;
+END COMPONENTS
+PINS 4 ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL ;
+    - link_in + NET link_in + DIRECTION INPUT + USE SIGNAL ;
+    - link_out + NET link_out + DIRECTION OUTPUT + USE SIGNAL ;
+    - ring_clk + NET ring_clk + DIRECTION INPUT + USE SIGNAL ;
+END PINS
+NETS 8 ;
+    - clk_root ( second CLK ) ( first CLK ) ( clock_root Y ) + USE SIGNAL ;
+    - core_clk ( PIN core_clk ) ( clock_root A ) + USE SIGNAL ;
+    - link_in ( PIN link_in ) ( first D ) + USE SIGNAL ;
+    - link_out ( PIN link_out ) ( second QN ) + USE SIGNAL ;
+    - ring_clk ( PIN ring_clk ) ( ring_flop CLK ) + USE SIGNAL ;
+    - ring_q ( ring_flop QN ) ( ring_flop D ) + USE SIGNAL ;
+    - stage ( second D ) ( invert Y ) + USE SIGNAL ;
+    - stage_n ( invert A ) ( first QN ) + USE SIGNAL ;
+END NETS
+END DESIGN
