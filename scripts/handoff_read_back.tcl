@@ -67,8 +67,9 @@ if {$kind ne "views"} {
     read_lef $platform/lef/fakeregfile_128x64.lef
 }
 
-# Abstracts: each macro must come out whole, and each timing view must
-# give its cell exactly the abstract's signal pins
+# Abstracts: each macro must come out whole, and each timing view, named
+# after its macro and corner, must give the macro exactly the abstract's
+# signal pins
 if {$kind eq "views"} {
     foreach lef [setting READ_LEF] {
         set macro [file rootname [file tail $lef]]
@@ -103,15 +104,16 @@ if {$kind eq "views"} {
             failed "$lib: $message"
         }
         set library [file rootname [file tail $lib]]
-        set cell [get_lib_cells -quiet $library/dcc_top]
+        set macro [regsub {_(slow|fast|typical)$} $library ""]
+        set cell [get_lib_cells -quiet $library/$macro]
         if {$cell eq ""} {
-            failed "$lib holds no cell dcc_top in library $library"
+            failed "$lib holds no cell $macro in library $library"
         }
         set count [llength [get_lib_pins -of_objects $cell]]
-        if {![dict exists $pins dcc_top] || $count != [dict get $pins dcc_top]} {
-            failed "$lib gives dcc_top $count pins, the abstract [expr {[dict exists $pins dcc_top] ? [dict get $pins dcc_top] : 0}]"
+        if {![dict exists $pins $macro] || $count != [dict get $pins $macro]} {
+            failed "$lib gives $macro $count pins, the abstract [expr {[dict exists $pins $macro] ? [dict get $pins $macro] : 0}]"
         }
-        puts "read-back $lib: dcc_top with $count pins"
+        puts "read-back $lib: $macro with $count pins"
     }
     puts "read-back views: PASS"
     exit 0

@@ -127,6 +127,8 @@ for file in $cases/dcc_top.lef $cases/dcc_top_slow.lib "$views/channel.spef" "$v
 done
 : > "$views/short/empty.lef"
 expect pass read_back READ_KIND=views READ_LEF=$cases/dcc_top.lef READ_LIBERTY=$cases/dcc_top_slow.lib
+cp $cases/dcc_top_slow.lib "$views/dcc_channel_slow.lib"
+expect fail read_back READ_KIND=views READ_LEF=$cases/dcc_top.lef READ_LIBERTY="$views/dcc_channel_slow.lib"
 expect fail read_back READ_KIND=views READ_LEF="$views/short/dcc_top.lef" READ_LIBERTY=$cases/dcc_top_slow.lib
 expect fail read_back READ_KIND=views READ_LEF=$cases/dcc_top.lef READ_LIBERTY="$views/short/dcc_top_slow.lib"
 expect pass read_back READ_KIND=netlist READ_TOP=dcc_channel READ_NETLIST=$flat/channel.v READ_SPEF="$views/channel.spef"
@@ -164,7 +166,7 @@ expect fail resolve RESOLVE_SDC=$flat/no_such.sdc
 expect pass resolve
 expect pass standalone --sdc $cases/channel_func.sdc --pins "$work/pins.tsv" --out "$work/func.sdc"
 expect fail standalone --sdc $cases/channel_func.sdc --pins $cases/pins_ring_only.tsv --out "$work/ring_only.sdc"
-expect fail standalone --sdc $cases/channel_mean.sdc --pins $cases/pins.tsv --out "$work/mean.sdc"
+expect fail standalone --sdc $cases/channel_mean_func.sdc --pins $cases/pins.tsv --out "$work/mean.sdc"
 pin=$(awk -F '\t' '$1 == "core_clk" {print $2}' "$work/pins.tsv" | sed 's|[]*.[^$]|\\&|g')
 sed "s|{$pin}|{no_such/CLK}|" "$work/func.sdc" > "$work/missing_pin.sdc"
 sed "s|{$pin}|{clock_root/Y}|" "$work/func.sdc" > "$work/not_register.sdc"
