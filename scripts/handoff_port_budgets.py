@@ -127,9 +127,9 @@ def main():
         table.append(f"== {mode} ==")
         table.append(f"{'Group':28} {'Ports':>5}  {'Clock':17} {'In max':>8} {'In min':>7} "
                      f"{'Out max':>8} {'Out min':>8}  Notes")
+        # A group with no port in this netlist is left out
         for key, _, _ in PORT_GROUPS:
             if key not in groups:
-                table.append(f"{group_title(key):28} {0:5}  not in this netlist")
                 continue
             ports = groups[key]
             entries = [entry for port in ports for entry in delays[port]]

@@ -192,6 +192,20 @@ expect fail scripts/handoff_same_reports.sh "$reports/run" "$reports/empty"
 expect fail scripts/handoff_same_reports.sh "$reports/empty" "$reports/same"
 rm -rf "$reports"
 
+# Port budget table: a group without ports is left out, a port of no group fails
+budgets=tests/cases/handoff_port_budgets
+table=$(mktemp -d)
+port_budgets() {
+    python3 scripts/handoff_port_budgets.py --mode func "$1" --mode shift $budgets/budgets_shift.sdc \
+        --top-pins $budgets/partition_pins.tsv --flat-clock $budgets/clock.log $budgets/sinks.tsv \
+        --sdc-prefix "$table/budgets_" --table "$table/port_budgets.txt"
+}
+expect pass port_budgets $budgets/budgets_func.sdc
+expect pass grep -q "^AXI  *2  core_clk" "$table/port_budgets.txt"
+expect fail grep -Eq "^(HBM|memory link, responses|eastbound chain) " "$table/port_budgets.txt"
+expect fail port_budgets $budgets/stray_port.sdc
+rm -rf "$table"
+
 # Gate-level simulations without their netlist
 expect fail scripts/scan_shift.py build/gatesim/no_netlist.v --top dcc_channel --work build/gatesim/no_netlist
 expect fail scripts/reset_x.py build/gatesim/no_netlist.v --top dcc_channel --work build/gatesim/no_netlist
