@@ -3,9 +3,11 @@
 #
 # Usage: handoff_check.sh WORK VIEW... with CHECK_SESSION and PLATFORM_DIR
 # set. Every view must exist, hold data and pass its reader: the abstracts
-# and timing views, each netlist with its parasitics, each mode's
-# constraints, both databases against their DEF and physical netlist, and
-# the GDS. Every check runs; the script fails at the end if any failed.
+# and both levels' timing views, each netlist with its parasitics, each
+# mode's constraints on their own, both databases against their DEF and
+# physical netlist, and the GDS. With CHECK_EXPECTED_DIR set, each mode's
+# constraints as read must equal effective_LEVEL_MODE.sdc there. Every
+# check runs; the script fails at the end if any failed.
 set -u
 work=$1
 shift
@@ -64,11 +66,12 @@ session() {
     fi
 }
 
-# Abstracts and timing views of the block
+# Abstracts and timing views of the block and the partition
 if need dcc_top.lef dcc_channel.lef; then
     libs=""
     for corner in slow fast typical; do
         need dcc_top_$corner.lib && libs="$libs ${view[dcc_top_$corner.lib]}"
+        need dcc_channel_$corner.lib && libs="$libs ${view[dcc_channel_$corner.lib]}"
     done
     session views READ_KIND=views READ_LEF="${view[dcc_channel.lef]} ${view[dcc_top.lef]}" READ_LIBERTY="${libs# }" \
         $CHECK_SESSION "$here/handoff_read_back.tcl"
@@ -83,10 +86,17 @@ for level in dcc_channel dcc_top; do
             READ_SPEF="${view[${level}_SS.spef]} ${view[${level}_FF.spef]} ${view[${level}_TT.spef]}" \
             $CHECK_SESSION "$here/handoff_read_back.tcl"
     fi
+    # Each mode's constraints, read without the sign-off helper, on the
+    # netlist and slow parasitics, with the partition's slow view at the top
+    liberty=""
+    [ $level = dcc_top ] && liberty=${view[dcc_channel_slow.lib]:-}
     for mode in func shift; do
-        if need $level.v $level.sdc ${level}_$mode.sdc; then
-            session ${level}_$mode READ_KIND=constraints READ_TOP=$level READ_NETLIST="${view[$level.v]}" \
-                READ_MACROS="$macros" READ_SDC="${view[${level}_$mode.sdc]}" $CHECK_SESSION "$here/handoff_read_back.tcl"
+        expected=""
+        [ -n "${CHECK_EXPECTED_DIR:-}" ] && expected=$CHECK_EXPECTED_DIR/effective_${level}_$mode.sdc
+        if need $level.v $level\_SS.spef ${level}_$mode.sdc; then
+            session ${level}_$mode READ_TOP=$level READ_NETLIST="${view[$level.v]}" READ_SPEF="${view[${level}_SS.spef]}" \
+                READ_LIBERTY="$liberty" READ_SDC="${view[${level}_$mode.sdc]}" READ_WRITTEN="$work/${level}_${mode}_read.sdc" \
+                READ_EXPECTED="$expected" $CHECK_SESSION "$here/handoff_constraints_check.tcl"
         fi
     done
 

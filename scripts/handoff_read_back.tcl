@@ -1,7 +1,7 @@
 # Read-back of hand-off views
 
-# READ_KIND names what to read (views, database, def, physical, netlist or
-# constraints) and the other settings give the files. Every failure ends the session with exit 1.
+# READ_KIND names what to read (views, database, def, physical or netlist)
+# and the other settings give the files. Every failure ends the session with exit 1.
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "read-back: $name is not set"
@@ -186,14 +186,4 @@ if {$kind eq "netlist"} {
     exit 0
 }
 
-# Constraints: every object that the mode names must exist
-if {$kind eq "constraints"} {
-    set sdc [setting READ_SDC]
-    if {[catch {source $sdc} message]} {
-        failed "$sdc: $message"
-    }
-    puts "read-back $sdc: [llength [all_clocks]] clocks"
-    puts "read-back constraints: PASS"
-    exit 0
-}
 failed "unknown READ_KIND $kind"

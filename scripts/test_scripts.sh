@@ -198,11 +198,13 @@ table=$(mktemp -d)
 port_budgets() {
     python3 scripts/handoff_port_budgets.py --mode func "$1" --mode shift $budgets/budgets_shift.sdc \
         --top-pins $budgets/partition_pins.tsv --flat-clock $budgets/clock.log $budgets/sinks.tsv \
+        --reference-pins func $budgets/reference_pins.tsv --reference-pins shift $budgets/reference_pins.tsv \
         --sdc-prefix "$table/budgets_" --table "$table/port_budgets.txt"
 }
 expect pass port_budgets $budgets/budgets_func.sdc
 expect pass grep -q "^AXI  *2  core_clk" "$table/port_budgets.txt"
 expect fail grep -Eq "^(HBM|memory link, responses|eastbound chain) " "$table/port_budgets.txt"
+expect pass grep -q "reference_pin \[get_pins {u_axi.first/CLK}\]" "$table/budgets_func.sdc"
 expect fail port_budgets $budgets/stray_port.sdc
 rm -rf "$table"
 
