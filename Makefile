@@ -222,14 +222,18 @@ ci-top: top-synth
 	scripts/listed.sh early_dcc_top \
 	    signoff run signoff/dcc_top.toml --early $(TOP)/place.def --out build/signoff/ci_dcc_top_early
 
-# Sign-off from a clean checkout: both levels to GDS, the sign-off command
-# on the partition and then on the top, and the project's own checks of
-# what it does not measure. Every step runs; each failure must stand in
+# Sign-off from a clean checkout: both levels to GDS, then the pairing
+# switch's ECO on those databases, the sign-off command on each level of
+# both releases, the partition before the top, and the project's own
+# checks of what it does not measure. Every step runs; each failure must stand in
 # signoff/pending, and the target fails at the end otherwise.
 SIGNOFF_STEPS := signoff_dcc_channel signoff_dcc_top scan_shift_dcc_channel scan_shift_dcc_top \
     four_state_reset_dcc_channel four_state_reset_dcc_top flat_timing flat_clock cell_shares \
-    ir_drop_sum floorplan_dcc_channel floorplan_dcc_top
-signoff: final top-final
+    ir_drop_sum floorplan_dcc_channel floorplan_dcc_top \
+    signoff_dcc_channel_pair_off signoff_dcc_top_pair_off scan_shift_dcc_channel_pair_off \
+    scan_shift_dcc_top_pair_off four_state_reset_dcc_channel_pair_off four_state_reset_dcc_top_pair_off \
+    flat_timing_pair_off flat_clock_pair_off cell_shares_pair_off ir_drop_sum_pair_off
+signoff: final top-final eco-synth eco-top-synth eco-layout eco-abstract eco-top
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	    scripts/listed.sh $$step $(MAKE) --no-print-directory own-$$step || failed="$$failed $$step"; \
 	done; \
@@ -252,12 +256,13 @@ own-floorplan_dcc_top: check-top-floorplan
 
 # Flat timing and the flat clock report: the top's final netlist with the
 # partition's in each copy, and each level's extracted parasitics from its
-# sign-off run, in one session for each mode and corner
 SIGNOFF_OUT := build/signoff
+# sign-off run, in one session for each mode and corner. The fifth
+# argument names the configurations' suffix, empty for release 1.2's.
 flat_settings = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
-    FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/dcc_top/layout/final.v FLAT_CHANNEL_NETLIST=$(SIGNOFF_OUT)/dcc_channel/layout/final.v \
-    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/dcc_top/parasitics/$(3).spef FLAT_CHANNEL_SPEF=$(SIGNOFF_OUT)/dcc_channel/parasitics/$(3).spef \
-    FLAT_SDC="constraints/dcc_top_$(1).sdc constraints/dcc_flat.sdc" FLAT_REPORT_DIR=build/flat/$(4)_$(1)_$(2)
+    FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/dcc_top$(5)/layout/final.v FLAT_CHANNEL_NETLIST=$(SIGNOFF_OUT)/dcc_channel$(5)/layout/final.v \
+    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/dcc_top$(5)/parasitics/$(3).spef FLAT_CHANNEL_SPEF=$(SIGNOFF_OUT)/dcc_channel$(5)/parasitics/$(3).spef \
+    FLAT_SDC="constraints/dcc_top_$(1).sdc constraints/dcc_flat.sdc" FLAT_REPORT_DIR=build/flat/$(4)$(5)_$(1)_$(2)
 own-flat_timing:
 	@status=0; for run in "func slow SS" "func fast FF" "shift slow SS" "shift fast FF"; do \
 	    set -- $$run; \

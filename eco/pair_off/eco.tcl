@@ -206,10 +206,11 @@ set ctrl_d [new_net u_ring_node.pair_off_ctrl_d]
 connect $ctrl_next Y $ctrl_d
 connect $ctrl D $ctrl_d
 
-# Add CTRL bit 2 to the read data. The read of bit 1 gates ctrl[1]'s QN
-# with the CTRL select (active low) in an OR term; bit 2's read data
-# already ANDs the low-active terms of SWEEP_LAST bits 2, 10 and 18, and
-# takes one more such term.
+# Add CTRL bit 2 to the read data. Bit 1's read gates ctrl[1]'s QN with
+# the CTRL select (low while the address is not CTRL). Bit 2's read data
+# ANDs one low-active term for each of SWEEP_LAST bits 2, 10 and 18, each
+# also gated by the net that is high while no register is being read;
+# the new term for ctrl[2] is ANDed in the same way.
 set ctrl_select ""
 foreach iterm [loads [pin_net $ctrl_twin QN]] {
     set gate [$iterm getInst]
@@ -217,24 +218,36 @@ foreach iterm [loads [pin_net $ctrl_twin QN]] {
         set ctrl_select [pin_net $gate A1]
     }
 }
-set sweep_term ""
+set sweep_gate ""
 foreach iterm [loads [pin_net [register u_ring_node.g_settings.sweep_last\[2\]] QN]] {
-    set gate [$iterm getInst]
-    if {[string match "OA332*" [[$gate getMaster] getName]]} {
-        set sweep_term [[$gate findITerm Y] getNet]
+    if {[string match "OA332*" [[[$iterm getInst] getMaster] getName]]} {
+        set sweep_gate [$iterm getInst]
     }
 }
-if {$ctrl_select eq "" || $sweep_term eq "" || [llength [loads $sweep_term]] != 1} {
+if {$ctrl_select eq "" || $sweep_gate eq ""} {
     error "ECO: read data terms of CTRL bit 1 or SWEEP_LAST bit 2 not found"
 }
+set sweep_term [[$sweep_gate findITerm Y] getNet]
+set terms {}
+foreach pin {A1 B1} {
+    set gate [[driver [pin_net $sweep_gate $pin]] getInst]
+    lappend terms [lmap iterm [$gate getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getNet] getName] : [continue]}}]
+}
+set idle [lmap name [lindex $terms 0] {expr {$name in [lindex $terms 1] ? $name : [continue]}}]
+if {[llength [loads $sweep_term]] != 1 || [llength $idle] != 1} {
+    error "ECO: the read data of SWEEP_LAST bit 2 is not shaped as expected"
+}
+set idle [$block findNet [lindex $idle 0]]
 set read_load [lindex [loads $sweep_term] 0]
-set read_gate [new_cell OA21x2_ASAP7_75t_R u_ring_node.pair_off_read]
+set read_gate [new_cell OA31x2_ASAP7_75t_R u_ring_node.pair_off_read]
 set read_term [new_net u_ring_node.pair_off_read_n]
-connect $read_gate A1 $ctrl_select
-connect $read_gate A2 $ctrl_qn
-connect $read_gate B $sweep_term
+connect $read_gate A1 $idle
+connect $read_gate A2 $ctrl_select
+connect $read_gate A3 $ctrl_qn
+connect $read_gate B1 $sweep_term
 connect $read_gate Y $read_term
 connect [$read_load getInst] [[$read_load getMTerm] getName] $read_term
+puts "ECO read data: [$sweep_gate getName] and the new term into [[$read_load getInst] getName]"
 
 # Bit 32 of the ring side's copy, loaded with the other 32 bits
 set copy [new_register $copy_twin "u_ring_node.g_settings.copy_data\\\[32\\\]\$_DFFE_PP_"]
