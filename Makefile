@@ -2,6 +2,7 @@
 
 # Tools and their settings stand in tools/flow.mk
 include tools/flow.mk
+include tools/equiv.mk
 include tools/sim.mk
 include tools/checks.mk
 
@@ -262,7 +263,7 @@ SIGNOFF_OUT := build/signoff
 flat_settings = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
     FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/dcc_top$(5)/layout/final.v FLAT_CHANNEL_NETLIST=$(SIGNOFF_OUT)/dcc_channel$(5)/layout/final.v \
     FLAT_TOP_SPEF=$(SIGNOFF_OUT)/dcc_top$(5)/parasitics/$(3).spef FLAT_CHANNEL_SPEF=$(SIGNOFF_OUT)/dcc_channel$(5)/parasitics/$(3).spef \
-    FLAT_SDC="constraints/dcc_top_$(1).sdc constraints/dcc_flat.sdc" FLAT_REPORT_DIR=build/flat/$(4)$(5)_$(1)_$(2)
+    FLAT_SDC="constraints/dcc_top_$(1).sdc constraints/dcc_flat.sdc" FLAT_REPORT_DIR=build/flat$(5:_%=/%)/$(4)_$(1)_$(2)
 own-flat_timing:
 	@status=0; for run in "func slow SS" "func fast FF" "shift slow SS" "shift fast FF"; do \
 	    set -- $$run; \
@@ -283,7 +284,13 @@ own-cell_shares:
 own-ir_drop_sum:
 	python3 scripts/ir_drop_sum.py $(SIGNOFF_OUT)/dcc_channel/report.json $(SIGNOFF_OUT)/dcc_top/report.json
 
-# Hand-off views
+# Hand-off views of release 1.3, the pairing switch's ECO on release 1.2
+HANDOFF_CHANNEL_FINAL ?= build/eco/pair_off/dcc_channel
+HANDOFF_TOP_FINAL ?= build/eco/pair_off/dcc_top
+HANDOFF_CHANNEL_VIEWS ?= build/eco/pair_off/abstract
+HANDOFF_CHANNEL_SIGNOFF ?= $(SIGNOFF_OUT)/dcc_channel_pair_off
+HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/dcc_top_pair_off
+HANDOFF_FLAT ?= build/flat/pair_off
 include Makefile.handoff
 
 # Functional ECO on the released databases
