@@ -38,7 +38,8 @@ $(MODELS): %: $(BUILD)/%
 
 # Bad rules, each of which must make its model fail
 BROKEN := victim_freed_on_send stale_fill_placed acknowledgement_lost \
-  same_cycle_write_missed same_cycle_fill_placed
+  same_cycle_write_missed same_cycle_fill_placed switch_ignored \
+  switch_ignored_at_decision switch_read_at_write
 
 victim_freed_on_send.model := dcc_messages
 victim_freed_on_send.sed := s/^    victim\[v\]\.state := V_SENT;/    victim[v].state := V_FREE;/
@@ -50,6 +51,12 @@ same_cycle_write_missed.model := dcc_pipeline
 same_cycle_write_missed.sed := s/o\.tracker\[j\]\.state != R_READY then/(o.tracker[j].state = R_BLOCK | o.tracker[j].state = R_MISS) then/
 same_cycle_fill_placed.model := dcc_pipeline
 same_cycle_fill_placed.sed := s/ \& !(w_done \& w_line = o\.tracker\[i\]\.line);/;/
+switch_ignored.model := dcc_messages
+switch_ignored.sed := s/return !pair_off & compresses/return compresses/
+switch_ignored_at_decision.model := dcc_pipeline
+switch_ignored_at_decision.sed := s/return !unpaired & compresses/return compresses/
+switch_read_at_write.model := dcc_pipeline
+switch_read_at_write.sed := s/^      keep := o\.merge\.keep;/      keep := o.merge.keep \& !pair_off;/
 
 broken: $(BROKEN:%=broken-%)
 

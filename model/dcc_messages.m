@@ -9,6 +9,7 @@ const
   IDS: 2;
   MAX_WRITES: 2;
   MAX_READS: 3;
+  MAX_SWITCHES: 1;
 
 type
   line_t: 0..LINES-1;
@@ -117,6 +118,11 @@ var
 
   locked: boolean;
   merge: merge_t;
+
+  -- Core's copy of CTRL bit 2
+  pair_off: boolean;
+  switches_left: 0..MAX_SWITCHES;
+  placed_unpaired: boolean;
 
   written: array [line_t] of version_t;
   acknowledged: array [line_t] of version_t;
@@ -288,7 +294,7 @@ function keeps_partner(old: block_t; l: line_t; compresses: boolean): boolean;
 var o: slot_t;
 begin
   o := 1 - line_slot(l);
-  return compresses & old[o].valid & !old[o].raw
+  return !pair_off & compresses & old[o].valid & !old[o].raw
          & line_tag(old[o].line) = line_tag(l);
 end;
 
@@ -376,6 +382,9 @@ begin
   locked := false;
   undefine merge;
   merge.state := M_IDLE;
+  pair_off := false;
+  switches_left := MAX_SWITCHES;
+  placed_unpaired := false;
   writes_left := MAX_WRITES;
   reads_left := MAX_READS;
   resting := false;
@@ -392,6 +401,20 @@ rule "rest"
 ==>
 begin
   resting := !resting;
+end;
+
+-- Pairing switch
+
+-- The core's copy may change between any two steps, which covers every
+-- point of the window between the CTRL write and STATUS bit 0 reading 0.
+-- Changes are counted so that the state graph stays free of cycles, and one
+-- change, from 0 to 1, keeps the run well inside the time limit.
+rule "switch pairing"
+  switches_left > 0
+==>
+begin
+  pair_off := !pair_off;
+  switches_left := switches_left - 1;
 end;
 
 -- AXI read request
@@ -551,6 +574,8 @@ begin
   l := tracker[i].line;
   k := line_slot(l);
   hit := rx[0].block[k].valid & rx[0].block[k].line = l;
+  cover "hit in a block of two lines while pairing is off"
+    hit & pair_off & rx[0].block[1 - k].valid;
   if hit then
     tracker[i].state := R_READY;
     tracker[i].value := rx[0].block[k].value;
@@ -698,6 +723,10 @@ ruleset compresses: boolean do
       error "block changed under a read-modify-write";
     end;
 
+    cover "dirty partner evicted because pairing is off"
+      pair_off & compresses & old[o].valid & !old[o].raw & old[o].dirty
+      & line_tag(old[o].line) = line_tag(l);
+
     -- Evict dirty lines that leave the block
     for e: slot_t do
       if evicts(old, l, compresses, e) & old[e].dirty then
@@ -722,6 +751,7 @@ ruleset compresses: boolean do
       undefine hbm[o];
       hbm[o].valid := false;
     end;
+    placed_unpaired := pair_off;
 
     locked := false;
     undefine merge;
@@ -799,6 +829,9 @@ invariant "one matching victim entry per line"
     v = o | victim[v].state = V_FREE | victim[o].state = V_FREE
     | !victim[v].matches | !victim[o].matches | victim[v].line != victim[o].line
   end end;
+
+invariant "one line in a block placed while pairing is off"
+  placed_unpaired -> !(hbm[0].valid & hbm[1].valid);
 
 invariant "latest data after quiescence"
   quiet() ->

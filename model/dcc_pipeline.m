@@ -9,6 +9,7 @@ const
   IDS: 2;
   MAX_WRITES: 2;
   MAX_READS: 3;
+  MAX_SWITCHES: 1;
 
 type
   line_t: 0..LINES-1;
@@ -66,12 +67,17 @@ type
     matches: boolean;
   end;
 
-  merge_state_t: enum { M_IDLE, M_READ, M_MERGE };
+  merge_state_t: enum { M_IDLE, M_READ, M_MERGE, M_WRITE };
 
+  -- The decision is registered with the pairing switch as it was then
   merge_t: record
     state: merge_state_t;
     entry: stage_t;
     old: block_t;
+    keep: boolean;
+    evicted: array [slot_t] of boolean;
+    raw: boolean;
+    unpaired: boolean;
   end;
 
   -- Registered state of the partition
@@ -131,6 +137,11 @@ var
   far_read: array [miss_t] of far_request_t;
   far_write: array [victim_t] of far_request_t;
 
+  -- Core's copy of CTRL bit 2, loaded between cycles
+  pair_off: boolean;
+  switches_left: 0..MAX_SWITCHES;
+  placed_unpaired: boolean;
+
   written: array [line_t] of version_t;
   acknowledged: array [line_t] of version_t;
   writes_left: 0..MAX_WRITES;
@@ -189,26 +200,25 @@ end;
 
 -- Merge rule
 
-function keeps_partner(old: block_t; l: line_t; compresses: boolean): boolean;
+function keeps_partner(old: block_t; l: line_t; compresses: boolean; unpaired: boolean): boolean;
 var o: slot_t;
 begin
   o := 1 - line_slot(l);
-  return compresses & old[o].valid & !old[o].raw
+  return !unpaired & compresses & old[o].valid & !old[o].raw
          & line_tag(old[o].line) = line_tag(l);
 end;
 
-function evicts(old: block_t; l: line_t; compresses: boolean; k: slot_t): boolean;
+function evicts(old: block_t; l: line_t; keep: boolean; k: slot_t): boolean;
 begin
-  return old[k].valid & old[k].line != l
-         & !(keeps_partner(old, l, compresses) & k != line_slot(l));
+  return old[k].valid & old[k].line != l & !(keep & k != line_slot(l));
 end;
 
-function dirty_evictions(old: block_t; l: line_t; compresses: boolean): 0..2;
+function dirty_evictions(old: block_t; l: line_t; keep: boolean): 0..2;
 var n: 0..2;
 begin
   n := 0;
   for k: slot_t do
-    if evicts(old, l, compresses, k) & old[k].dirty then n := n + 1; end;
+    if evicts(old, l, keep, k) & old[k].dirty then n := n + 1; end;
   end;
   return n;
 end;
@@ -344,6 +354,9 @@ begin
     written[l] := 0;
     acknowledged[l] := 0;
   end;
+  pair_off := false;
+  switches_left := MAX_SWITCHES;
+  placed_unpaired := false;
   writes_left := MAX_WRITES;
   reads_left := MAX_READS;
   resting := false;
@@ -379,6 +392,21 @@ rule "drive write data"
 ==>
 begin
   w_valid := true;
+end;
+
+-- Ring write to CTRL bit 2
+
+-- The copy is read only by the merge decision, so a change at any edge acts
+-- as one made while a placement holds the lock, before or after its
+-- decision is registered, and it is offered only then. Changes are counted
+-- so that the state graph stays free of cycles, and one change, from 0 to
+-- 1, keeps the run well inside the time limit.
+rule "switch pairing"
+  switches_left > 0 & (p.merge.state = M_MERGE | p.merge.state = M_WRITE)
+==>
+begin
+  pair_off := !pair_off;
+  switches_left := switches_left - 1;
 end;
 
 -- HBM controller
@@ -464,7 +492,7 @@ ruleset compresses: boolean do
       reserved: boolean; claimed: boolean; aw_entry: stage_t;
       link_read: boolean; mem_request: boolean; tag_found: boolean;
       w_line: line_t; w_done: boolean; hit: boolean;
-      old: block_t; keep: boolean;
+      old: block_t; keep: boolean; unpaired: boolean;
       before: array [line_t] of version_t;
   begin
     o := p;
@@ -590,6 +618,8 @@ ruleset compresses: boolean do
       l := o.tracker[i].line;
       k := line_slot(l);
       hit := rx.block[k].valid & rx.block[k].line = l;
+      cover "hit in a block of two lines while pairing is off"
+        hit & pair_off & rx.block[1 - k].valid;
       if hit then
         p.tracker[i].state := R_READY;
         p.tracker[i].value := rx.block[k].value;
@@ -672,42 +702,63 @@ ruleset compresses: boolean do
       send_block_read(true);
     end;
 
-    -- Write the merged block
+    -- Register the merge decision once the victims have room
     if o.merge.state = M_MERGE then
+      l := o.stage[o.merge.entry].line;
+      old := o.merge.old;
+      keep := keeps_partner(old, l, compresses, pair_off);
+      if dirty_evictions(old, l, keep) <= free_victims(o) then
+        cover "dirty partner evicted because pairing is off"
+          pair_off & keeps_partner(old, l, compresses, false)
+          & old[1 - line_slot(l)].dirty;
+        p.merge.state := M_WRITE;
+        p.merge.keep := keep;
+        for e: slot_t do
+          p.merge.evicted[e] := evicts(old, l, keep, e) & old[e].dirty;
+        end;
+        p.merge.raw := !compresses;
+        p.merge.unpaired := pair_off;
+      end;
+    end;
+
+    -- Write the merged block as decided
+    if o.merge.state = M_WRITE then
       s := o.merge.entry;
       l := o.stage[s].line;
       old := o.merge.old;
-      if dirty_evictions(old, l, compresses) <= free_victims(o) then
-        if hbm != old then
-          error "block changed under a read-modify-write";
-        end;
-        k := line_slot(l);
-        keep := keeps_partner(old, l, compresses);
-        for e: slot_t do
-          if evicts(old, l, compresses, e) & old[e].dirty then
-            evict_to_victim(old[e].line, old[e].value);
-          end;
-        end;
-        for v: victim_t do
-          if o.victim[v].state != V_FREE & o.victim[v].line = l then
-            p.victim[v].matches := false;
-          end;
-        end;
-        hbm[k].valid := true;
-        hbm[k].dirty := o.stage[s].dirty;
-        hbm[k].raw := !compresses;
-        hbm[k].line := l;
-        hbm[k].value := o.stage[s].value;
-        if !keep then
-          undefine hbm[1 - k];
-          hbm[1 - k].valid := false;
-        end;
-        p.locked := false;
-        undefine p.merge;
-        p.merge.state := M_IDLE;
-        p.stage[s].place := false;
-        release_stage(s);
+      keep := o.merge.keep;
+      unpaired := o.merge.unpaired;
+      cover "decision registered before the pairing switch changed"
+        unpaired != pair_off;
+      if hbm != old then
+        error "block changed under a read-modify-write";
       end;
+      k := line_slot(l);
+      for e: slot_t do
+        if o.merge.evicted[e] then
+          evict_to_victim(old[e].line, old[e].value);
+        end;
+      end;
+      for v: victim_t do
+        if o.victim[v].state != V_FREE & o.victim[v].line = l then
+          p.victim[v].matches := false;
+        end;
+      end;
+      hbm[k].valid := true;
+      hbm[k].dirty := o.stage[s].dirty;
+      hbm[k].raw := o.merge.raw;
+      hbm[k].line := l;
+      hbm[k].value := o.stage[s].value;
+      if !keep then
+        undefine hbm[1 - k];
+        hbm[1 - k].valid := false;
+      end;
+      placed_unpaired := unpaired;
+      p.locked := false;
+      undefine p.merge;
+      p.merge.state := M_IDLE;
+      p.stage[s].place := false;
+      release_stage(s);
     end;
 
     -- Send one writeback when no miss takes the request port
@@ -850,6 +901,9 @@ invariant "one matching victim entry per line"
     v = u | p.victim[v].state = V_FREE | p.victim[u].state = V_FREE
     | !p.victim[v].matches | !p.victim[u].matches | p.victim[v].line != p.victim[u].line
   end end;
+
+invariant "one line in a block placed while pairing is off"
+  placed_unpaired -> !(hbm[0].valid & hbm[1].valid);
 
 invariant "latest data after quiescence"
   quiet() ->
