@@ -32,16 +32,28 @@ package ``rumur`` first.
 into ``build/model/broken/``, changes one rule with ``sed``, and expects the
 verifier to report an error.
 
-=========================  ============  ==============================================
-Variant                    Model         Reported
-=========================  ============  ==============================================
-victim_freed_on_send       messages      acknowledgement for no outstanding writeback
-stale_fill_placed          messages      latest data after quiescence failed
-acknowledgement_lost       messages      deadlock
-same_cycle_write_missed    pipeline      read returned data older than an
-                                         acknowledged write
-same_cycle_fill_placed     pipeline      latest data after quiescence failed
-=========================  ============  ==============================================
+============================  ============  ==============================================
+Variant                       Model         Reported
+============================  ============  ==============================================
+victim_freed_on_send          messages      acknowledgement for no outstanding writeback
+stale_fill_placed             messages      latest data after quiescence failed
+acknowledgement_lost          messages      deadlock
+same_cycle_write_missed       pipeline      read returned data older than an
+                                            acknowledged write
+same_cycle_fill_placed        pipeline      read returned data older than an
+                                            acknowledged write
+switch_ignored                messages      one line in a block placed while pairing is
+                                            off failed
+switch_ignored_at_decision    pipeline      one line in a block placed while pairing is
+                                            off failed
+switch_read_at_write          pipeline      latest data after quiescence failed
+============================  ============  ==============================================
+
+In ``switch_ignored`` and ``switch_ignored_at_decision`` the merge decision
+keeps the partner whatever ``pair_off`` is. In ``switch_read_at_write`` the
+block writer reads the switch again instead of the registered decision. A
+dirty partner that the decision kept is then dropped from the block, while
+the registered evictions hold no writeback for it.
 
 What the models contain
 -----------------------
@@ -64,6 +76,18 @@ each placement, so every merge case (partner kept, RAW, other tag) is
 reached. Fields of free entries are undefined, so two states differ only in
 live data.
 
+Both models hold the core's copy of ``pair_off``, which starts at 0 and is
+turned to 1 once. In the message model the change can come between any two
+steps. While the copy is 1 a placement never keeps the partner: the partner
+is evicted under the usual rule, and a dirty one goes to the victim buffer
+and is written back. In the pipeline model the copy is an input of the merge
+decision. The decision is registered in the cycle in which the victim buffer
+has room for its evictions, together with the evictions and the copy's
+value, and the block is written in the next cycle from the registered
+decision alone. The copy is read nowhere else, so a change at any edge acts
+as one made while a placement holds the lock, and the pipeline model offers
+the change only then, before or after the decision is registered.
+
 ======================  ========  ========
 Size                    messages  pipeline
 ======================  ========  ========
@@ -75,6 +99,7 @@ Victim entries          2         2
 Miss tags               2         2
 Writes, in total        2         2
 Reads, in total         3         3
+Changes of pair_off     1         1
 ======================  ========  ========
 
 These are the smallest sizes at which every collision below is reached. Each
@@ -94,6 +119,10 @@ appears as a ``cover`` line in the model and is reported with its count.
 - In the pipeline model also a write whose B is sent in the cycle in which a
   read of its line is looked up, and a fill that arrives in the cycle in
   which a write to its line completes.
+- A dirty partner evicted by a placement only because ``pair_off`` is 1.
+- A read hit in a block of two lines while ``pair_off`` is 1.
+- In the pipeline model also a decision registered before ``pair_off``
+  changed and written after it.
 
 What the models leave out
 -------------------------
@@ -106,6 +135,15 @@ placement's wait for its block. Encodings are reduced to compressed or RAW.
 Only one block index is modelled, so the lock table has one entry and
 placements of different blocks never overlap. Writeback tags are the victim
 entries themselves, and 2 miss tags stand for 16.
+
+The copy handshake that carries ``pair_off`` to the core is not modelled.
+The window between the CTRL write and STATUS bit 0 reading 0 is stood in for
+by a change at any point, and the models check the core's side only. The
+change goes one way, from 0 to 1. With a second change back to 0 the message
+model reached 28,849,107 states in 211 s and the pipeline model 38,507,228
+states in 291 s on four threads, too close to the limit, so the return to
+pairing is left out. It uses the same decision and the same eviction rule as
+the release before the switch.
 
 Properties
 ----------
@@ -127,32 +165,38 @@ Ownership      One read-modify-write per block at a time, and the block is
                one writeback of a line is at far memory, and at most one
                victim entry of a line matches reads.
 Deadlock       Every state leads to quiescence.
+Pairing        A block written by a placement whose decision was made with
+               ``pair_off`` 1 holds at most one valid line.
 =============  =============================================================
 
 The deadlock check uses rumur's default detection. Every rule either waits
 without changing the state or moves a request forward, and the only cycle in
 the state graph is a rest rule that toggles a bit once the models are
-quiescent with no requests left. A state from which nothing can change is
-therefore reported, and its absence means that every state leads to
-quiescence. Rumur's ``liveness`` property checks the same thing directly,
-but it had not finished the message model with three writes after five
-minutes.
+quiescent with no requests left. The change of ``pair_off`` is counted, so
+it adds no cycle. A state from which nothing can change is therefore
+reported, and its absence means that every state leads to quiescence.
+Rumur's ``liveness`` property checks the same thing directly, but it had not
+finished the message model with three writes after five minutes.
 
 Results
 -------
 
-The figures below come from ``make -C model`` on a 15-thread machine. Rumur
-uses every hardware thread that it finds, so a smaller machine takes longer.
+Rumur uses every hardware thread that it finds unless it is told
+otherwise, so a machine with fewer threads takes longer. The figures below
+come from ``make model RUMUR="rumur --threads 4"``, which holds each
+verifier to four threads.
 
 ==========  ==========  ============  ===========  =============
 Model       Result      States        Rules fired  Verifier time
 ==========  ==========  ============  ===========  =============
-messages    No error    5,984,245     20,750,973   12 s
-pipeline    No error    6,336,912     22,399,572   13 s
+messages    No error    17,416,676    66,284,187   122 s
+pipeline    No error    22,533,236    79,634,264   166 s
 ==========  ==========  ============  ===========  =============
 
-With three writes the message model reaches 54 million states in 3.5
-minutes, too close to the limit, so it is checked with two.
+Without the pairing switch the models reached 5,984,245 and 6,336,912
+states, in 43 s and 48 s on four threads. Before the switch was added, the
+message model with three writes reached 54 million states in 3.5 minutes on
+15 threads, too close to the limit, so it is checked with two.
 
 Findings
 --------
@@ -216,6 +260,8 @@ matching entry and queued for placement. A read accepted after the B
 returns version 0. The fix is a bypass: a fill is stale when a write to its
 line sends its B in the same cycle.
 
+The pairing switch added no counterexample.
+
 Decisions
 ---------
 
@@ -235,6 +281,14 @@ follows.
 - A second read of a line whose miss is still outstanding reads the block
   again and may send a second miss, as the specification says, and both
   fills are placed as clean lines unless a write made them stale.
+- The merge decision, its dirty evictions and the value of ``pair_off`` that
+  it used are registered together, in the cycle in which the victim buffer
+  has room for those evictions. While a placement waits for room, each cycle
+  decides afresh with the copy of that cycle.
+- The block is written in the cycle after the decision, and the evictions
+  enter the victim buffer in that cycle. Only acknowledgements can change the
+  victim buffer in between, so the room found at the decision is still
+  there.
 
 Testbench cases
 ---------------
@@ -271,4 +325,12 @@ acknowledgement, far memory reordering              acknowledgement, and far mem
                                                     data.
 Miss with the staging buffer full and hits of the   The hits return after the miss's fill, in order, and
 same ID behind it                                   the port stalls without deadlock.
+Write of A with ``pair_off`` 1 while the block      A' is written back and far memory holds its data, the
+holds A and dirty A', both compressed               block holds A alone, and reads of both return their
+                                                    latest data.
+Read of A' from a block of A and A' written before  The read hits in the block.
+``pair_off`` was set
+``pair_off`` set between the decision and the       The block keeps A' as decided, A' is not written back,
+block write of a placement of A that keeps A'       and the next placement evicts it (white-box: the
+                                                    core's copy is forced).
 ==================================================  =======================================================
