@@ -80,8 +80,20 @@ if {[dict exists $target width]} {
     }
 }
 
-# Utilization of the core by cells and macros, taps and fill left out
-if {[dict exists $target utilization]} {
+# Utilization of the core by cells and macros, taps and fill left out. It
+# is the placed layout's target: the tree, the repairs and the decap cells
+# of a routed one add to it, and the floorplan's figure is judged by the
+# cell-share check.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    puts "info utilization is judged on the placed layout, not on this routed one"
+} elseif {[dict exists $target utilization]} {
     set cell_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -294,22 +306,24 @@ if {[dict exists $target facing]} {
     }
 }
 
-# No signal wiring above the top layer
+# No signal wiring above the top layer, read from the DEF's routed nets
 set wired 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [lsearch $layers [[$shape getTechLayer] getName]] > $top_level} {
-            incr wired
+set stream [open $def_file]
+set in_nets 0
+while {[gets $stream line] >= 0} {
+    if {[string match "NETS *" $line]} {
+        set in_nets 1
+    } elseif {[string match "END NETS*" $line]} {
+        break
+    } elseif {$in_nets} {
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+            if {[lsearch $layers $layer] > $top_level} {
+                incr wired
+            }
         }
     }
 }
+close $stream
 if {$wired} {
     fail "$wired signal wire shapes above $top_layer"
 } else {
