@@ -203,11 +203,19 @@ ci: test-scripts ci-function ci-channel ci-top
 test-scripts:
 	scripts/test_scripts.sh
 
-ci-function:
+# Release 1.2's RTL and testbench are locked, so its mutants are left to
+# make signoff; the pairing switch's patched copy gets them on every run
+ci-function: eco-sources
 	scripts/listed.sh signoff_dcc_channel_function \
-	    signoff run signoff/dcc_channel.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_dcc_channel
+	    signoff run signoff/dcc_channel.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_dcc_channel
 	scripts/listed.sh signoff_dcc_top_function \
-	    signoff run signoff/dcc_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_dcc_top
+	    signoff run signoff/dcc_top.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_dcc_top
+	scripts/listed.sh signoff_dcc_channel_pair_off_function \
+	    signoff run signoff/dcc_channel_pair_off.toml --only lock,design,bench,mutants,coverage -j 8 \
+	    --out build/signoff/ci_dcc_channel_pair_off
+	scripts/listed.sh signoff_dcc_top_pair_off_function \
+	    signoff run signoff/dcc_top_pair_off.toml --only lock,design,bench,mutants,coverage -j 8 \
+	    --out build/signoff/ci_dcc_top_pair_off
 
 ci-channel: place
 	scripts/listed.sh floorplan_dcc_channel $(MAKE) --no-print-directory check-floorplan
@@ -233,7 +241,8 @@ SIGNOFF_STEPS := signoff_dcc_channel signoff_dcc_top scan_shift_dcc_channel scan
     ir_drop_sum floorplan_dcc_channel floorplan_dcc_top \
     signoff_dcc_channel_pair_off signoff_dcc_top_pair_off scan_shift_dcc_channel_pair_off \
     scan_shift_dcc_top_pair_off four_state_reset_dcc_channel_pair_off four_state_reset_dcc_top_pair_off \
-    flat_timing_pair_off flat_clock_pair_off cell_shares_pair_off ir_drop_sum_pair_off
+    flat_timing_pair_off flat_clock_pair_off cell_shares_pair_off ir_drop_sum_pair_off \
+    floorplan_dcc_channel_pair_off floorplan_dcc_top_pair_off
 signoff: final top-final eco-synth eco-top-synth eco-layout eco-abstract eco-top
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	    scripts/listed.sh $$step $(MAKE) --no-print-directory own-$$step || failed="$$failed $$step"; \

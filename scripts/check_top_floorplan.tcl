@@ -122,6 +122,62 @@ if {$gap < $least_gap} {
     pass [format "gap between u_ch5 and u_ch6 is %.3f um" $gap]
 }
 
+# Count the points and segments of the DEF's routed signal nets that lie
+# in a box of database units
+proc routes_in {def_file box} {
+    global dbu
+    set count 0
+    set scale 1.0
+    set in_nets 0
+    set previous {}
+    set stream [open $def_file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+            set scale [expr {$dbu / $units}]
+        } elseif {[string match "NETS *" $line]} {
+            set in_nets 1
+        } elseif {[string match "END NETS*" $line]} {
+            break
+        } elseif {$in_nets && [string first "(" $line] >= 0} {
+            set tokens [regexp -all -inline {\S+} $line]
+            set at 0
+            while {$at < [llength $tokens]} {
+                set token [lindex $tokens $at]
+                if {$token in {ROUTED NEW}} {
+                    set previous {}
+                } elseif {$token eq "RECT"} {
+                    set at [lsearch -start $at $tokens ")"]
+                } elseif {$token eq "("} {
+                    set close [lsearch -start $at $tokens ")"]
+                    lassign [lrange $tokens $at+1 $close-1] x y
+                    if {([string is integer -strict $x] || $x eq "*") && ([string is integer -strict $y] || $y eq "*")} {
+                        if {$x eq "*"} {
+                            set x [lindex $previous 0]
+                        } else {
+                            set x [expr {$x * $scale}]
+                        }
+                        if {$y eq "*"} {
+                            set y [lindex $previous 1]
+                        } else {
+                            set y [expr {$y * $scale}]
+                        }
+                        lassign [expr {[llength $previous] ? $previous : [list $x $y]}] x0 y0
+                        if {max($x0, $x) > [$box xMin] && min($x0, $x) < [$box xMax]
+                                && max($y0, $y) > [$box yMin] && min($y0, $y) < [$box yMax]} {
+                            incr count
+                        }
+                        set previous [list $x $y]
+                    }
+                    set at $close
+                }
+                incr at
+            }
+        }
+    }
+    close $stream
+    return $count
+}
+
 # Keep-out: a placement blockage of its size on the south edge, centred in
 # the gap, with routing obstructions on every layer up to M7
 lassign $keepout_size keepout_width keepout_height
@@ -179,16 +235,8 @@ if {$keepout eq ""} {
                 }
             }
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {[$shape xMax] > [$keepout xMin] && [$shape xMin] < [$keepout xMax] \
-                        && [$shape yMin] < [$keepout yMax]} {
-                    incr inside
-                }
-            }
-        }
     }
+    incr inside [routes_in $def_file $keepout]
     if {$inside} {
         fail "$inside cells, rows or wires in the keep-out"
     } else {
