@@ -44,8 +44,9 @@ placed count to about 32,000, above the requirements' estimate of 24,000.
 The first synthesis sets the figure, and ``runs/synthesis.rst`` records it.
 It gives 54,300 cells, mostly in the staging and victim address tables and
 the wide port and queue registers, so the partition's planned size is the
-synthesized one: about 55,000 cells at synthesis (54,919 with the 575 chain
-feedthrough buffers), of them about 17,400 registers, and about 68,000 once
+synthesized one: about 55,000 cells at synthesis (54,913 in sign-off's size
+check, with the 575 chain feedthrough buffers; the synthesis log's 54,919
+counts the six macros too), of them about 17,400 registers, and about 68,000 once
 placed, with its tree, repairs and port buffers. The outline below is sized
 from it. ``COMPRESS_BYTES`` stays at 32: at 16 the compressor
 is about 1,200 cells smaller, which leaves the partition far above 24,000,

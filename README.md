@@ -51,7 +51,7 @@ netlists and parasitics from those runs (`runs/trunk_lane.rst`).
 
 | Size | Plan | Measured |
 |---|---|---|
-| Partition cells at synthesis | about 55,000 (the first synthesis sets the plan; the requirements estimate 24,000) | 54,919, of them about 17,400 registers |
+| Partition cells at synthesis | about 55,000 (the first synthesis sets the plan; the requirements estimate 24,000) | 54,913 in sign-off's `size` check (the synthesis log's 54,919 counts the six macros too), of them about 17,400 registers |
 | Partition cells routed | about 68,000 | 67,120 (11,854 um2) |
 | Top's own cells at synthesis | 12,000 | 16,568 |
 | Block cells, flat | about 204,000 (requirements) | 585,703 |
