@@ -234,21 +234,29 @@ ci-top: top-synth
 # Sign-off from a clean checkout: both levels to GDS, then the pairing
 # switch's ECO on those databases, the sign-off command on each level of
 # both releases, the partition before the top, and the project's own
-# checks of what it does not measure. Every step runs; each failure must stand in
-# signoff/pending, and the target fails at the end otherwise.
-SIGNOFF_STEPS := signoff_dcc_channel signoff_dcc_top scan_shift_dcc_channel scan_shift_dcc_top \
+# checks of what it does not measure. Release 1.2's steps and the ECO's run
+# side by side, each in its order. Every step runs; each failure must stand
+# in signoff/pending, and the target fails at the end otherwise.
+SIGNOFF_STEPS_1.2 := signoff_dcc_channel signoff_dcc_top scan_shift_dcc_channel scan_shift_dcc_top \
     four_state_reset_dcc_channel four_state_reset_dcc_top flat_timing flat_clock cell_shares \
-    ir_drop_sum floorplan_dcc_channel floorplan_dcc_top \
-    signoff_dcc_channel_pair_off signoff_dcc_top_pair_off scan_shift_dcc_channel_pair_off \
+    ir_drop_sum floorplan_dcc_channel floorplan_dcc_top
+SIGNOFF_STEPS_1.3 := signoff_dcc_channel_pair_off signoff_dcc_top_pair_off scan_shift_dcc_channel_pair_off \
     scan_shift_dcc_top_pair_off four_state_reset_dcc_channel_pair_off four_state_reset_dcc_top_pair_off \
     flat_timing_pair_off flat_clock_pair_off cell_shares_pair_off ir_drop_sum_pair_off \
     floorplan_dcc_channel_pair_off floorplan_dcc_top_pair_off
 signoff: final top-final eco-synth eco-top-synth eco-layout eco-abstract eco-top
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	@$(MAKE) --no-print-directory signoff-steps SIGNOFF_RELEASE=1.2 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-steps SIGNOFF_RELEASE=1.3 & second=$$!; \
+	wait $$first; first=$$?; wait $$second; second=$$?; \
+	test $$first -eq 0 && test $$second -eq 0
+	@echo "make signoff: every step ran; open items stand in signoff/pending"
+
+.PHONY: signoff-steps
+signoff-steps:
+	@failed=""; for step in $(SIGNOFF_STEPS_$(SIGNOFF_RELEASE)); do \
 	    scripts/listed.sh $$step $(MAKE) --no-print-directory own-$$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: unlisted failures:$$failed"; false; fi
-	@echo "make signoff: every step ran; open items stand in signoff/pending"
+	if [ -n "$$failed" ]; then echo "make signoff: unlisted failures in release $(SIGNOFF_RELEASE):$$failed"; false; fi
 
 .PHONY: own-signoff_dcc_channel own-signoff_dcc_top own-scan_shift_dcc_channel own-scan_shift_dcc_top \
     own-four_state_reset_dcc_channel own-four_state_reset_dcc_top own-flat_timing own-flat_clock \
