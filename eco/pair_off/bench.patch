@@ -246,7 +246,7 @@ index 7d07b6b..3159428 100644
        sweep_last[k] = 0;
        swept_blocks[k] = 0;
 diff --git a/tb/dcc_channel_tb.sv b/tb/dcc_channel_tb.sv
-index 8dde628..b22d48d 100644
+index 8dde628..bf12e3b 100644
 --- a/tb/dcc_channel_tb.sv
 +++ b/tb/dcc_channel_tb.sv
 @@ -433,6 +433,13 @@ module dcc_channel_tb;
@@ -448,6 +448,54 @@ index 8dde628..b22d48d 100644
      sweep_after_core_reset(24'h00E80);
    endtask
  
+@@ -1771,6 +1889,39 @@ module dcc_channel_tb;
+     fill_at_b(24'h03600);
+   endtask
+ 
++  // The switch is changed twice while writes to both lines of eight pairs,
++  // and reads of them, stream in. Both lines are placed first, so that
++  // every placement finds its partner in the block and each block written
++  // shows the value that its decision used. CTRL is written once a third
++  // of the stream is placed.
++  task automatic pair_off_in_traffic(logic [23:0] base);
++    logic [7:0] control [2] = '{8'h05, 8'h01};
++    int written;
++
++    for (int i = 0; i < 16; i++)
++      void'(write(0, 6'(i % 8), address_of(11'h0E1, base + 24'(i % 8), i / 8), rng.compressible_line()));
++    wait_channel(0);
++    wait_rest(1);
++    foreach (control[c]) begin
++      note($sformatf("CTRL written to %02h in mid-traffic", control[c]));
++      written = hbm_link[0].blocks_written;
++      for (int i = 0; i < 160; i++) begin
++        void'(write(0, 6'(i % 8), address_of(11'h0E1, base + 24'(i % 8), (i / 8) % 2),
++                    rng.compressible_line()));
++        if (i % 4 == 3)
++          void'(read(0, 6'(8 + i % 8), address_of(11'h0E1, base + 24'(rng.below(8)),
++                                                  rng.below(2))));
++      end
++      while (hbm_link[0].blocks_written < written + 50)
++        @(core_tick);
++      write_control(control[c]);
++      wait_channel(0, 60000);
++      wait_rest(1);
++      report_pair_off_change(0, 1);
++      check_at_rest();
++    end
++  endtask
++
+   // Mixed random traffic
+ 
+   task automatic test_random();
+@@ -1789,6 +1940,7 @@ module dcc_channel_tb;
+     wait_channel(0, 60000);
+     wait_rest(1);
+     check_at_rest();
++    pair_off_in_traffic(24'h00100);
+   endtask
+ 
+   // Run
 diff --git a/tb/dcc_hbm_model.sv b/tb/dcc_hbm_model.sv
 index 0647172..5624b9c 100644
 --- a/tb/dcc_hbm_model.sv
@@ -550,7 +598,7 @@ index 6a42288..92ecfec 100644
          ring_in_valid <= 1;
        end else if ((ring_in_valid && ring_in_ready === 1'b1 && ring.bytes_to_send.size() != 0) ||
 diff --git a/tb/dcc_top_tb.sv b/tb/dcc_top_tb.sv
-index abc5115..2cba3df 100644
+index abc5115..babc8c2 100644
 --- a/tb/dcc_top_tb.sv
 +++ b/tb/dcc_top_tb.sv
 @@ -483,6 +483,46 @@ module dcc_top_tb;
@@ -835,3 +883,55 @@ index abc5115..2cba3df 100644
      far_offer_in_reset = 0;
      check_first_ring_access(8'h00);
      check_closed(100);
+@@ -1294,6 +1477,43 @@ module dcc_top_tb;
+     check_at_rest();
+   endtask
+ 
++  // The switch is changed twice on every channel while writes to both
++  // lines of eight pairs, and reads of them, stream in. Both lines are
++  // placed first, so that every placement finds its partner in the block
++  // and each block written shows the value that its decision used. CTRL is
++  // written once a third of the stream is placed on channel 0.
++  task automatic pair_off_in_traffic(logic [23:0] base);
++    logic [7:0] control [2] = '{8'h05, 8'h01};
++    int written;
++
++    for (int i = 0; i < 16; i++)
++      for (int k = 0; k < CHANNELS; k++)
++        void'(write(k, 6'(i % 8), byte_address(k, 11'h0E1, base + 24'(i % 8), i / 8),
++                    rng.compressible_line()));
++    wait_all();
++    wait_rest(CHANNELS);
++    foreach (control[c]) begin
++      note($sformatf("CTRL of every partition written to %02h in mid-traffic", control[c]));
++      written = hbm_link[0].blocks_written;
++      for (int i = 0; i < 160; i++)
++        for (int k = 0; k < CHANNELS; k++) begin
++          void'(write(k, 6'(i % 8), byte_address(k, 11'h0E1, base + 24'(i % 8), (i / 8) % 2),
++                      rng.compressible_line()));
++          if (i % 4 == 3)
++            void'(read(k, 6'(8 + i % 8), byte_address(k, 11'h0E1, base + 24'(rng.below(8)),
++                                                      rng.below(2))));
++        end
++      while (hbm_link[0].blocks_written < written + 50)
++        @(core_tick);
++      write_control_everywhere(control[c]);
++      wait_all(60000);
++      wait_rest(CHANNELS);
++      for (int k = 0; k < CHANNELS; k++)
++        report_pair_off_change(k, 1);
++      check_at_rest();
++    end
++  endtask
++
+   // Mixed random traffic on every channel
+ 
+   task automatic test_random();
+@@ -1315,6 +1535,7 @@ module dcc_top_tb;
+     wait_all(60000);
+     wait_rest(CHANNELS);
+     check_at_rest();
++    pair_off_in_traffic(24'h00100);
+   endtask
+ 
+   // Sweep of every channel from undefined HBM contents
