@@ -246,13 +246,14 @@ index 7d07b6b..3159428 100644
        sweep_last[k] = 0;
        swept_blocks[k] = 0;
 diff --git a/tb/dcc_channel_tb.sv b/tb/dcc_channel_tb.sv
-index 8dde628..bf12e3b 100644
+index 8dde628..2bbcffb 100644
 --- a/tb/dcc_channel_tb.sv
 +++ b/tb/dcc_channel_tb.sv
-@@ -433,6 +433,13 @@ module dcc_channel_tb;
+@@ -433,17 +433,59 @@ module dcc_channel_tb;
      return line_address(tag, index, channel_select[0][5:0], odd);
    endfunction
  
+-  // Workload: a read-hit phase, then a write phase to distinct blocks
 +  // Write CTRL and wait for the core's copy, holding placements meanwhile
 +  // to the port rule of the pairing switch
 +  task automatic write_control(logic [7:0] control);
@@ -260,10 +261,89 @@ index 8dde628..bf12e3b 100644
 +    settle_pair_off_change(0, 0, control[0]);
 +  endtask
 +
-   // Workload: a read-hit phase, then a write phase to distinct blocks
++  // Lines placed per 1,000 cycles, from the first block write of a phase to its last
++  function automatic real placement_rate();
++    hbm_port link = hbm_link[0];
++
++    return link.last_write_cycle > link.first_write_cycle ?
++           (link.writes_in_window - 1) * 1000.0 / real'(link.last_write_cycle - link.first_write_cycle) :
++           0.0;
++  endfunction
++
++  // Run a phase of writes with pair_off set, each placement costing the
++  // writeback of the dirty partner that it evicts
++  task automatic pair_off_phase(string name, int lines, int writebacks_start,
++                                int writebacks_expected, output real rate);
++    wait_channel(0);
++    wait_rest(1);
++    if (hbm_link[0].writes_in_window != lines)
++      report_error($sformatf("%s phase placed %0d blocks for %0d writes", name,
++                             hbm_link[0].writes_in_window, lines));
++    if (far.writebacks - writebacks_start != writebacks_expected)
++      report_error($sformatf("%s phase sent %0d writebacks, expected %0d", name,
++                             far.writebacks - writebacks_start, writebacks_expected));
++    rate = placement_rate();
++    note($sformatf("%s phase: %0d blocks written from cycle %0d to %0d", name,
++                   hbm_link[0].writes_in_window, hbm_link[0].first_write_cycle,
++                   hbm_link[0].last_write_cycle));
++    check_at_rest();
++  endtask
++
++  // Workload: a read-hit phase, then a write phase to distinct blocks, both
++  // with pair_off 0; then with pair_off 1 a phase that writes both lines of
++  // each pair and one that rewrites the two lines of one pair in turn
  
    task automatic test_workload();
-@@ -757,6 +764,86 @@ module dcc_channel_tb;
+     localparam int HITS = 480;
+     localparam int WRITES = 320;
++    localparam int PAIRED = 320;
++    localparam int ALTERNATING = 64;
+     axi_request requests[$];
+     longint unsigned first;
+     longint unsigned last;
+     int misses;
++    int writebacks;
+     real hit_rate;
+     real write_rate;
++    real paired_rate;
++    real alternating_rate;
+ 
+     start(6'h15);
+     for (int b = 0; b < HITS / 2; b++)
+@@ -485,8 +527,32 @@ module dcc_channel_tb;
+                    hbm_link[0].last_write_cycle));
+     check_at_rest();
+ 
++    // Groups of 16 blocks take their even lines first, so that every odd
++    // line evicts a dirty partner while the placements still overlap. Far
++    // memory answers at once, so that only the partition and its link
++    // limit the rate.
++    write_control(8'h05);
++    far.response_chance = 100;
++    note($sformatf("paired phase: both lines of %0d pairs with pair_off 1", PAIRED / 2));
++    hbm_link[0].writes_in_window = 0;
++    writebacks = far.writebacks;
++    for (int i = 0; i < PAIRED; i++)
++      void'(write(0, 6'(i % 16), address_of(11'h2D1, 24'h03000 + 24'(16 * (i / 32) + i % 16),
++                                              (i / 16) % 2), rng.compressible_line()));
++    pair_off_phase("paired", PAIRED, writebacks, PAIRED / 2, paired_rate);
++
++    note($sformatf("alternating phase: the two lines of one pair rewritten %0d times in turn",
++                   ALTERNATING));
++    hbm_link[0].writes_in_window = 0;
++    writebacks = far.writebacks;
++    for (int i = 0; i < ALTERNATING; i++)
++      void'(write(0, 6'(i % 16), address_of(11'h2D2, 24'h03400, i % 2), rng.compressible_line()));
++    pair_off_phase("alternating", ALTERNATING, writebacks, ALTERNATING - 1, alternating_rate);
++
+     $display("FIGURE hit_blocks_per_kcycle %0.1f", hit_rate);
+     $display("FIGURE write_lines_per_kcycle %0.1f", write_rate);
++    $display("FIGURE paired_write_lines_per_kcycle %0.1f", paired_rate);
++    $display("FIGURE alternating_write_lines_per_kcycle %0.1f", alternating_rate);
+   endtask
+ 
+   // Hit latency, one read at a time, every encoding in both slots
+@@ -757,6 +823,86 @@ module dcc_channel_tb;
      check_at_rest();
    endtask
  
@@ -350,7 +430,7 @@ index 8dde628..bf12e3b 100644
    task automatic test_miss();
      start(6'h15);
      misses_and_fills();
-@@ -770,6 +857,7 @@ module dcc_channel_tb;
+@@ -770,6 +916,7 @@ module dcc_channel_tb;
      writebacks_in_reverse(24'h00700);
      fill_into_other_tag(24'h00780);
      all_tags_in_use(24'h00800);
@@ -358,7 +438,7 @@ index 8dde628..bf12e3b 100644
    endtask
  
    // Ordering and requests that meet
-@@ -1073,6 +1161,17 @@ module dcc_channel_tb;
+@@ -1073,6 +1220,17 @@ module dcc_channel_tb;
      ring_expect(0, 6'h09, 8'h00);
      ring_expect(0, 6'h08, 8'h00, 8'h11);
  
@@ -376,7 +456,7 @@ index 8dde628..bf12e3b 100644
      note("writes and reads with the ring stalling");
      ring.gap = 40;
      ring.out_ready = 40;
-@@ -1121,10 +1220,10 @@ module dcc_channel_tb;
+@@ -1121,10 +1279,10 @@ module dcc_channel_tb;
      ring_expect(0, 6'h02, 8'h2A);
      ring.trailing_allowed = 0;
  
@@ -390,7 +470,7 @@ index 8dde628..bf12e3b 100644
      wait_request(read(0, 6'd1, address_of(11'h01A, 24'h00D00, 0)));
  
      note("ring access in the first ring cycle after a ring reset");
-@@ -1163,9 +1262,12 @@ module dcc_channel_tb;
+@@ -1163,9 +1321,12 @@ module dcc_channel_tb;
        report_error("bytes after a ring reset and before a start of packet were not dropped");
      ring_expect(0, 6'h09, 8'h00);
  
@@ -404,7 +484,7 @@ index 8dde628..bf12e3b 100644
      check_at_rest();
    endtask
  
-@@ -1202,11 +1304,11 @@ module dcc_channel_tb;
+@@ -1202,11 +1363,11 @@ module dcc_channel_tb;
      ring_write(0, 6'h03, 8'd15);
      ring_write(0, 6'h04, 8'h00);
      ring_write(0, 6'h05, 8'h00);
@@ -418,7 +498,7 @@ index 8dde628..bf12e3b 100644
      wait_status(0, 1);
      random_requests(0, 40, base, 4, 2, 0);
      wait_channel(0);
-@@ -1257,6 +1359,10 @@ module dcc_channel_tb;
+@@ -1257,6 +1418,10 @@ module dcc_channel_tb;
      check_at_rest();
      ring_expect(0, 6'h02, 8'h07);
  
@@ -429,7 +509,7 @@ index 8dde628..bf12e3b 100644
      note("core reset alone asserted between two edges, in mid-traffic");
      random_requests(0, 300, 24'h00E40, 6, 3, 5);
      wait_cycles(500);
-@@ -1276,6 +1382,18 @@ module dcc_channel_tb;
+@@ -1276,6 +1441,18 @@ module dcc_channel_tb;
      check_at_rest();
      ring_expect(0, 6'h02, 8'h07);
  
@@ -448,7 +528,7 @@ index 8dde628..bf12e3b 100644
      sweep_after_core_reset(24'h00E80);
    endtask
  
-@@ -1771,6 +1889,39 @@ module dcc_channel_tb;
+@@ -1771,6 +1948,39 @@ module dcc_channel_tb;
      fill_at_b(24'h03600);
    endtask
  
@@ -488,7 +568,7 @@ index 8dde628..bf12e3b 100644
    // Mixed random traffic
  
    task automatic test_random();
-@@ -1789,6 +1940,7 @@ module dcc_channel_tb;
+@@ -1789,6 +1999,7 @@ module dcc_channel_tb;
      wait_channel(0, 60000);
      wait_rest(1);
      check_at_rest();
@@ -598,13 +678,14 @@ index 6a42288..92ecfec 100644
          ring_in_valid <= 1;
        end else if ((ring_in_valid && ring_in_ready === 1'b1 && ring.bytes_to_send.size() != 0) ||
 diff --git a/tb/dcc_top_tb.sv b/tb/dcc_top_tb.sv
-index abc5115..babc8c2 100644
+index abc5115..1c3962f 100644
 --- a/tb/dcc_top_tb.sv
 +++ b/tb/dcc_top_tb.sv
-@@ -483,6 +483,46 @@ module dcc_top_tb;
+@@ -483,17 +483,99 @@ module dcc_top_tb;
        wait_channel(k, limit);
    endtask
  
+-  // Workload on every channel at once: a read-hit phase, then a write phase
 +  // Write CTRL of every partition back to back, noting when each data byte
 +  // is taken, then wait for every core's copy. Placements meanwhile are
 +  // held to the port rule of the pairing switch.
@@ -645,10 +726,102 @@ index abc5115..babc8c2 100644
 +    write_controls(control);
 +  endtask
 +
-   // Workload on every channel at once: a read-hit phase, then a write phase
++  // Lines placed per 1,000 cycles on a channel, from the first block write
++  // of a phase to its last
++  function automatic real placement_rate(int channel);
++    hbm_port link = hbm_link[channel];
++
++    return link.last_write_cycle > link.first_write_cycle ?
++           (link.writes_in_window - 1) * 1000.0 / real'(link.last_write_cycle - link.first_write_cycle) :
++           0.0;
++  endfunction
++
++  // End a phase of writes with pair_off set, each placement costing the
++  // writeback of the dirty partner that it evicts, and give the slowest
++  // channel's rate
++  task automatic pair_off_phase(string name, int lines, int writebacks_start,
++                                int writebacks_expected, output real slowest);
++    real rate;
++
++    slowest = 1.0e9;
++    wait_all();
++    wait_rest(CHANNELS);
++    if (far.writebacks - writebacks_start != CHANNELS * writebacks_expected)
++      report_error($sformatf("%s phase sent %0d writebacks, expected %0d", name,
++                             far.writebacks - writebacks_start, CHANNELS * writebacks_expected));
++    for (int k = 0; k < CHANNELS; k++) begin
++      if (hbm_link[k].writes_in_window != lines)
++        report_error($sformatf("channel %0d %s phase placed %0d blocks for %0d writes", k, name,
++                               hbm_link[k].writes_in_window, lines));
++      rate = placement_rate(k);
++      note($sformatf("channel %0d: %0.1f %s lines per kcycle", k, rate, name));
++      if (rate < slowest)
++        slowest = rate;
++    end
++    check_at_rest();
++  endtask
++
++  // Workload on every channel at once: a read-hit phase, then a write phase,
++  // both with pair_off 0; then with pair_off 1 a phase that writes both
++  // lines of each pair and one that rewrites the two lines of one pair in turn
  
    task automatic test_workload();
-@@ -600,6 +640,99 @@ module dcc_top_tb;
+     localparam int HITS = 480;
+     localparam int WRITES = 320;
++    localparam int PAIRED = 320;
++    localparam int ALTERNATING = 64;
+     axi_request requests [CHANNELS][$];
+     longint unsigned first;
+     longint unsigned last;
++    int writebacks;
+     real rate;
+     real hit_rate = 1.0e9;
+     real write_rate = 1.0e9;
++    real paired_rate;
++    real alternating_rate;
+ 
+     start();
+     for (int k = 0; k < CHANNELS; k++)
+@@ -546,8 +628,38 @@ module dcc_top_tb;
+     end
+     check_at_rest();
+ 
++    // Groups of 16 blocks take their even lines first, so that every odd
++    // line evicts a dirty partner while the placements still overlap. Far
++    // memory answers at once, so that only the partitions and the chains
++    // limit the rate.
++    write_control_everywhere(8'h05);
++    far.response_chance = 100;
++    note($sformatf("paired phase: both lines of %0d pairs with pair_off 1 on every channel",
++                   PAIRED / 2));
++    for (int k = 0; k < CHANNELS; k++)
++      hbm_link[k].writes_in_window = 0;
++    writebacks = far.writebacks;
++    for (int i = 0; i < PAIRED; i++)
++      for (int k = 0; k < CHANNELS; k++)
++        void'(write(k, 6'(i % 16), byte_address(k, 11'h2D1, 24'h03000 + 24'(16 * (i / 32) + i % 16),
++                                                (i / 16) % 2), rng.compressible_line()));
++    pair_off_phase("paired", PAIRED, writebacks, PAIRED / 2, paired_rate);
++    note($sformatf("paired phase: far memory's last answer at cycle %0d", far.last_activity_cycle));
++
++    note($sformatf("alternating phase: the two lines of one pair rewritten %0d times in turn on every channel",
++                   ALTERNATING));
++    for (int k = 0; k < CHANNELS; k++)
++      hbm_link[k].writes_in_window = 0;
++    writebacks = far.writebacks;
++    for (int i = 0; i < ALTERNATING; i++)
++      for (int k = 0; k < CHANNELS; k++)
++        void'(write(k, 6'(i % 16), byte_address(k, 11'h2D2, 24'h03400, i % 2), rng.compressible_line()));
++    pair_off_phase("alternating", ALTERNATING, writebacks, ALTERNATING - 1, alternating_rate);
++
+     $display("FIGURE hit_blocks_per_kcycle %0.1f", hit_rate);
+     $display("FIGURE write_lines_per_kcycle %0.1f", write_rate);
++    $display("FIGURE paired_write_lines_per_kcycle %0.1f", paired_rate);
++    $display("FIGURE alternating_write_lines_per_kcycle %0.1f", alternating_rate);
+   endtask
+ 
+   // Hit latency on each channel, one read at a time, from the first edge at
+@@ -600,6 +712,99 @@ module dcc_top_tb;
      $display("FIGURE hit_latency_cycles %0d", overall);
    endtask
  
@@ -748,7 +921,7 @@ index abc5115..babc8c2 100644
    // Misses, evictions and writebacks on every channel through one far-memory port
  
    task automatic test_miss();
-@@ -728,6 +861,7 @@ module dcc_top_tb;
+@@ -728,6 +933,7 @@ module dcc_top_tb;
      wait_all();
      wait_rest(CHANNELS);
      check_at_rest();
@@ -756,7 +929,7 @@ index abc5115..babc8c2 100644
    endtask
  
    // Configuration ring through all nine nodes
-@@ -785,6 +919,7 @@ module dcc_top_tb;
+@@ -785,6 +991,7 @@ module dcc_top_tb;
  
    task automatic test_ring();
      int received;
@@ -764,7 +937,7 @@ index abc5115..babc8c2 100644
  
      start(0);
      note("identity and scratch of every node");
-@@ -795,6 +930,20 @@ module dcc_top_tb;
+@@ -795,6 +1002,20 @@ module dcc_top_tb;
        ring_expect(hop, 6'h01, 8'h00);
        ring_expect(hop, 6'h05, 8'hFF);
      end
@@ -785,7 +958,7 @@ index abc5115..babc8c2 100644
      ring.gap = 30;
      ring.out_ready = 50;
      for (int hop = 0; hop <= CHANNELS; hop++)
-@@ -830,21 +979,22 @@ module dcc_top_tb;
+@@ -830,21 +1051,22 @@ module dcc_top_tb;
      ring.trailing_allowed = 0;
      ring_expect(0, 6'h09, 8'h3C);
  
@@ -812,7 +985,7 @@ index abc5115..babc8c2 100644
      for (int k = 0; k < CHANNELS; k++)
        wait_status(k + 1, 0);
      for (int k = 0; k < CHANNELS; k++) begin
-@@ -853,7 +1003,7 @@ module dcc_top_tb;
+@@ -853,7 +1075,7 @@ module dcc_top_tb;
      end
      check_closed(100);
      for (int k = 0; k < CHANNELS; k++)
@@ -821,7 +994,7 @@ index abc5115..babc8c2 100644
      for (int k = 0; k < CHANNELS; k++)
        wait_status(k + 1, 1);
      wait_all();
-@@ -881,7 +1031,19 @@ module dcc_top_tb;
+@@ -881,7 +1103,19 @@ module dcc_top_tb;
      for (int k = 0; k < CHANNELS; k++)
        void'(read(k, 6'd1, byte_address(k, 11'h01A, 24'h00D01, k % 2)));
      wait_all();
@@ -841,7 +1014,7 @@ index abc5115..babc8c2 100644
      check_at_rest();
    endtask
  
-@@ -891,6 +1053,10 @@ module dcc_top_tb;
+@@ -891,6 +1125,10 @@ module dcc_top_tb;
      axi_request first [CHANNELS];
  
      start();
@@ -852,7 +1025,7 @@ index abc5115..babc8c2 100644
      far.response_chance = 50;
      for (int k = 0; k < CHANNELS; k++)
        random_requests(k, 120, 24'h00E00, 4, 3, 5);
-@@ -916,6 +1082,21 @@ module dcc_top_tb;
+@@ -916,6 +1154,21 @@ module dcc_top_tb;
      for (int k = 0; k < CHANNELS; k++)
        ring_expect(k + 1, 6'h02, 8'(select_of(k)));
  
@@ -874,7 +1047,7 @@ index abc5115..babc8c2 100644
      both_resets_in_traffic();
    endtask
  
-@@ -988,6 +1169,8 @@ module dcc_top_tb;
+@@ -988,6 +1241,8 @@ module dcc_top_tb;
          first_accesses(first, 24'h00E81);
        end
      join
@@ -883,7 +1056,7 @@ index abc5115..babc8c2 100644
      far_offer_in_reset = 0;
      check_first_ring_access(8'h00);
      check_closed(100);
-@@ -1294,6 +1477,43 @@ module dcc_top_tb;
+@@ -1294,6 +1549,43 @@ module dcc_top_tb;
      check_at_rest();
    endtask
  
@@ -927,7 +1100,7 @@ index abc5115..babc8c2 100644
    // Mixed random traffic on every channel
  
    task automatic test_random();
-@@ -1315,6 +1535,7 @@ module dcc_top_tb;
+@@ -1315,6 +1607,7 @@ module dcc_top_tb;
      wait_all(60000);
      wait_rest(CHANNELS);
      check_at_rest();
