@@ -23,6 +23,8 @@ set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(REPORT_FILE).spef
+read_spef $::env(REPORT_FILE).spef
 
 set report [open $::env(REPORT_FILE) w]
 proc line {text} {

@@ -28,6 +28,8 @@ set ::clock_tree_built 1
 read_sdc constraints/dcc_top_$mode.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $report_dir/${mode}_$corner.spef
+read_spef $report_dir/${mode}_$corner.spef
 set side [expr {$corner eq "slow" ? "max" : "min"}]
 report_checks -path_delay $side -group_path_count 20 -format end > $report_dir/${mode}_$corner.rpt
 report_checks -path_delay $side -fields {slew cap} -digits 1 >> $report_dir/${mode}_$corner.rpt
