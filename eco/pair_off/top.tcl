@@ -33,7 +33,7 @@ read_spef $report_dir/${mode}_$corner.spef
 set side [expr {$corner eq "slow" ? "max" : "min"}]
 report_checks -path_delay $side -group_path_count 20 -format end > $report_dir/${mode}_$corner.rpt
 report_checks -path_delay $side -fields {slew cap} -digits 1 >> $report_dir/${mode}_$corner.rpt
-puts "Top $mode $corner with the changed partition's views:"
+puts "Top $mode $corner with the partition views in $::env(TOP_VIEWS):"
 report_worst_slack -$side -digits 1
 
 # Keep the layout as it is
