@@ -7,11 +7,36 @@ synth = "build/eco/pair_off/synth_top/dcc_top.v"
 def = "build/eco/pair_off/dcc_top/dcc_top.def"
 gds = "build/eco/pair_off/dcc_top/dcc_top.gds"
 
-# The top is release 1.2's, timed and merged with the changed partition
+# The top is release 1.2's, merged with the changed partition, and its
+# timing ECO moves hold buffers on the slowest flat port paths to the
+# faster threshold, in place
 [frozen]
 start = "build/dcc_top/final/dcc_top.def"
-keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline"]
-reason = "the pairing switch changes only the partition; the top is release 1.2's"
+keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
+reason = "the pairing switch changes only the partition; the top keeps release 1.2's cells and wires and changes only the threshold of some hold buffers"
+
+# One hold buffer on each flat path within 5 ps of its setup limit (51
+# paths at release 1.2 with the changed partition), with room to 64; no
+# cell added, removed or moved, and no wire changed
+[[goal]]
+figure = "cells_resized"
+max = 64
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
 
 # Modes
 [[mode]]

@@ -22,6 +22,26 @@ read_liberty $::env(TOP_VIEWS)/dcc_channel_$corner.lib
 read_liberty $lib_dir/fakeram7_64x256.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_db $::env(TOP_INPUT)
+set block [ord::get_db_block]
+
+# Move the named hold buffers to the faster threshold. The cells of the
+# three thresholds share their layout but for the implants, so no wire
+# changes.
+if {[info exists ::env(TOP_FASTER)]} {
+    set stream [open $::env(TOP_FASTER)]
+    set cells [split [string trim [read $stream]] \n]
+    close $stream
+    foreach name $cells {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![string match "*_ASAP7_75t_R" $master]} {
+            error "ECO top: $name is $master, not of the regular threshold"
+        }
+        set faster [regsub {_R$} $master _SL]
+        $inst swapMaster [[ord::get_db] findMaster $faster]
+    }
+    puts "ECO top: [llength $cells] hold buffers moved to the faster threshold"
+}
 
 # Time the mode on the routed wires
 set ::clock_tree_built 1
@@ -40,4 +60,15 @@ report_worst_slack -$side -digits 1
 if {[info exists ::env(TOP_OUTPUT)]} {
     write_db $::env(TOP_OUTPUT).odb
     write_def $::env(TOP_OUTPUT).def
+    # Leave the fill, decap and tap cells out of the netlist, as the final
+    # stage does
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $::env(TOP_OUTPUT).v
 }
