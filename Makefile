@@ -216,6 +216,8 @@ ci-function: eco-sources
 	scripts/listed.sh signoff_dcc_top_pair_off_function \
 	    signoff run signoff/dcc_top_pair_off.toml --only lock,design,bench,mutants,coverage -j 8 \
 	    --out build/signoff/ci_dcc_top_pair_off
+	scripts/listed.sh whitebox_pair_off $(MAKE) --no-print-directory eco-whitebox
+	scripts/listed.sh whitebox_check_case sh -c '! $(MAKE) --no-print-directory eco-whitebox-wrong'
 
 ci-channel: place
 	scripts/listed.sh floorplan_dcc_channel $(MAKE) --no-print-directory check-floorplan
