@@ -246,9 +246,11 @@ SIGNOFF_STEPS_1.3 := signoff_dcc_channel_pair_off signoff_dcc_top_pair_off scan_
     scan_shift_dcc_top_pair_off four_state_reset_dcc_channel_pair_off four_state_reset_dcc_top_pair_off \
     flat_timing_pair_off flat_clock_pair_off cell_shares_pair_off ir_drop_sum_pair_off \
     floorplan_dcc_channel_pair_off floorplan_dcc_top_pair_off
+# The ECO's steps start two minutes later, so that the two sign-off runs
+# of a level never write runs/signoff.csv at the same moment.
 signoff: final top-final eco-synth eco-top-synth eco-layout eco-abstract eco-top
 	@$(MAKE) --no-print-directory signoff-steps SIGNOFF_RELEASE=1.2 & first=$$!; \
-	$(MAKE) --no-print-directory signoff-steps SIGNOFF_RELEASE=1.3 & second=$$!; \
+	sleep 120; $(MAKE) --no-print-directory signoff-steps SIGNOFF_RELEASE=1.3 & second=$$!; \
 	wait $$first; first=$$?; wait $$second; second=$$?; \
 	test $$first -eq 0 && test $$second -eq 0
 	@echo "make signoff: every step ran; open items stand in signoff/pending"
