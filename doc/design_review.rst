@@ -295,3 +295,63 @@ nothing was run for it; the runs named below measure them.
      - Every eastbound station is built with its skid register, and the
        ready that it sends upstream comes from its own registers.
      - The top's setup at SS on the ready paths; the flat timing run.
+
+Pairing switch (release 1.3)
+----------------------------
+
+The functional ECO that adds CTRL bit 2 (``pair_off``) to release 1.2 was
+reviewed in the same way: the plan's ECO section against the
+specification, the RTL and the sign-off command's help. Bench runs are
+those of the patched testbenches (``eco/pair_off/bench.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the switch on and eight channels writing both lines of their
+       pairs, every second placement evicts a dirty partner: 1,920 chain
+       beats per 1,000 cycles against 1,000, so each channel gets about
+       125 lines. The workload wrote one line of empty blocks and could not
+       show it, and a switch-on figure under ``write_lines_per_kcycle``
+       would be held to 240.
+     - Serious
+     - 240 lines per 1,000 cycles apply with the switch off; the
+       specification states both switch-on bounds; the workload adds a
+       paired phase and an alternating phase with figures of their own.
+     - ``+test=workload`` at both levels (``paired_write_lines_per_kcycle``
+       and ``alternating_write_lines_per_kcycle``).
+   * - E2
+     - The rule for a change in mid-traffic hung on the core's copy, an
+       internal event some 14 core cycles after the ring write, which the
+       ports cannot see and the reference model cannot predict.
+     - Serious
+     - The rule is stated at the ports (old value before the CTRL data
+       byte, new value once STATUS bit 0 reads 0, one change point per
+       partition); the same-cycle case is a white-box run; after a core
+       reset the setting comes back from CTRL.
+     - ``+test=random`` at both levels on every channel; ``make
+       eco-whitebox`` (white-box, forces the core's copy from three edges
+       before a merge decision to three after); ``+test=core_reset``.
+   * - E3
+     - A NAND2 on the merge decision cannot become a NAND3 in place, so
+       the ECO would remove a placed cell or lengthen the path from the
+       block's metadata.
+     - Minor
+     - A new gate on the encoding term of ``partner_keep``, which comes
+       from the compressor's output register.
+     - The ECO configuration's ``frozen`` check with placement kept (no
+       cell moved or removed); the merge decision's setup in
+       ``runs/eco_pair_off.rst``.
+   * - E4
+     - Writing CTRL to 0x04 to probe a running channel starts a copy,
+       which closes its port and changes its pairing.
+     - Minor
+     - The probe runs during bring-up with the port closed, then the real
+       setting is written; the integration notes say so.
+     - ``+test=ring`` at both levels (the bring-up probe).
