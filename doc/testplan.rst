@@ -248,6 +248,107 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - not applicable
      - Run outside CI (``doc/models.rst``).
 
+Pairing switch (release 1.3)
+----------------------------
+
+Release 1.3's benches are release 1.2's with the patch
+``eco/pair_off/bench.patch``, which ``make eco-sources`` applies to a copy
+under ``build/eco/pair_off/tb``. The reference model takes ``pair_off``,
+and every block written to HBM is held to the rule of a change: each
+placement decided before the CTRL data byte uses the old value, each one
+decided after STATUS bit 0 reads 0 again uses the new value, and a
+partition changes value exactly once in between. A placement's decision
+lies between beat 1 of its block read on ``hbm_rx`` and beat 0 of its block
+write on ``hbm_tx``, and the bench orders decisions by their block writes.
+Each level keeps its twelve runs, and the new checks go into the runs below.
+The sign-off configurations ``signoff/dcc_channel_pair_off.toml`` and
+``signoff/dcc_top_pair_off.toml`` run them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - Clause
+     - Partition
+     - Top
+     - Result
+   * - CTRL bit 2 written and read back; the bring-up probe (0x04 with the
+       port closed, read back, then the real setting)
+     - ``ring``
+     - ``ring`` (the switch set on the odd channels only)
+     - Pass. Release 1.2's RTL fails it (the probe reads 00).
+   * - With the switch on, a write to one line of a pair evicts its dirty
+       partner, far memory then holds the partner's data, the block holds
+       the new line alone, reads of both lines return their latest data; a
+       clean partner is dropped; blocks holding two lines from before the
+       switch still hit
+     - ``miss``
+     - ``miss``
+     - Pass. RTL that ignores the switch fails it.
+   * - The switch changed from 0 to 1 and back in mid-traffic, each block
+       write against the rule above on every partition, with placements
+       on both sides of each change
+     - ``random``
+     - ``random``, on every channel
+     - Pass. RTL that switches 255 cycles late, or returns to the old
+       value, fails it.
+   * - After a core reset the setting comes back from CTRL
+     - ``core_reset``
+     - ``core_reset``
+     - Pass. RTL that leaves the core's copy at 0 after a core reset
+       fails it.
+   * - A merge decision registered in the cycle in which the core's copy
+       lands (white-box, the core's copy forced from three edges before
+       the decision to three after)
+     - ``make eco-whitebox``
+     - not applicable
+     - Pass, 8 trials: a copy landing 1 to 3 edges before the decision
+       evicts the partner, one landing on its edge or after keeps it. Its
+       twin ``make eco-whitebox-wrong`` expects the opposite and fails.
+   * - Throughput with the switch off, and with it on (paired writes on
+       every channel, and the two lines of one pair rewritten in turn)
+     - ``workload``
+     - ``workload``
+     - See below.
+   * - Hits within 8 cycles on every channel
+     - ``latency``
+     - ``latency``
+     - 6 cycles at both levels.
+   * - Mutants and coverage of the patched design
+     - sign-off ``mutants``, ``coverage``
+     - sign-off ``mutants``, ``coverage``
+     - Partition 29 of 30 and 17 of 20, top 28 of 30 and 19 of 20; 100% of
+       lines and branches at both levels. The drawn mutant that holds
+       ``pairing_allowed`` at 1 is caught by ``ring``.
+   * - Scan shift and four-state reset on the ECO's final netlists
+     - ``make eco-scan-shift-channel``, ``make eco-reset-x-channel``
+     - ``make eco-scan-shift-top``, ``make eco-reset-x-top``
+     - The partition passes: 9 chains, the new registers in chain 5 and
+       chain 8; 20 control outputs known after reset.
+
+The workload keeps release 1.2's phases and figures with the switch off
+and adds two phases with it on. Far memory answers every cycle in those two
+phases.
+
+==========================================  ==========  ==========================
+Figure (lines or blocks per 1,000 cycles)   Partition   Top (slowest channel)
+==========================================  ==========  ==========================
+``hit_blocks_per_kcycle``                   480.9       481.9
+``write_lines_per_kcycle``                  322.5       321.2
+``paired_write_lines_per_kcycle``           266.5       145.5
+``alternating_write_lines_per_kcycle``      24.1        22.2
+==========================================  ==========  ==========================
+
+The paired phase at the top is held by the eastbound chain at one beat a
+cycle: its 2,560 writeback beats took about 2,700 cycles. The figure counts
+to the last block write, when about 20 writebacks a channel still wait in
+the chain, so it reads above the specification's bound of about 125. The
+alternating phase waits for each block's read on the HBM link before the
+next line of the same pair can be placed, about 40 cycles a line, so the
+writeback's round trip does not limit it. The partition's bench has no
+shared chain, so its paired figure is its own placement rate less the
+evictions.
+
 Results
 -------
 
