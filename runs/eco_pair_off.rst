@@ -172,7 +172,7 @@ Sign-off setup, worst mode and corner       +0.2 ps        +3.4 ps
 Sign-off hold, worst mode and corner        +8.8 ps        +8.8 ps
 Flat setup, ``func`` at SS                  -3.1 ps        +1.3 ps
 Flat hold, ``func`` at FF                   +11.3 ps       +11.3 ps
-Flat setup and hold, ``shift``              +19.1, +8.8    +19.1, +8.8
+Flat setup and hold, ``shift``              not run        +19.1, +8.8
 Cells resized (``frozen``)                  none           49
 ==========================================  =============  =============
 
