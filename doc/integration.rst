@@ -42,8 +42,10 @@ File                                   Content
 ``dcc_channel.lef``                    The partition's abstract, which the top's DEF and
                                        database need
 ``<level>_SS.spef``, ``_FF``, ``_TT``  Each level's parasitics from its sign-off extraction
-``<level>_func.sdc``, ``_shift.sdc``   Each level's constraints by mode, with ``<level>.sdc``,
-                                       which they source
+``<level>_func.sdc``, ``_shift.sdc``   Each level's constraints by mode, standing alone
+``dcc_channel_slow.lib``,              The partition's timing views at SS, FF and TT, each
+``dcc_channel_fast.lib``,              written in a session of its own, with which the top was
+``dcc_channel_typical.lib``            closed
 ``dcc_channel_budgets_func.sdc``,      The partition's port budgets by group (see below)
 ``dcc_channel_budgets_shift.sdc``
 ``port_budgets.txt``                   The budget table and what the top gives each group
@@ -54,9 +56,18 @@ File                                   Content
 
 The SPEF files of the three corners are the same extraction, since the
 kit's extraction rules have one corner, so the corner only names the timing
-views they go with. The mode files source ``/opt/signoff/sdc.tcl`` for
-``at_mean_arrival``, which places each budget at the mean clock arrival of
-the port registers; you need it, or an equivalent, to read them.
+views they go with.
+
+The mode files source nothing. Each port budget counts from a named
+register clock pin, the one whose arrival lies nearest the mean clock
+arrival of the level's registers, found on the handed-off layout in a
+session with the slow corner alone. The header of each file gives that pin
+and its arrival at SS. The files set propagated clocks, so read them with
+the level's parasitics. The budget files ``dcc_channel_budgets_<mode>.sdc``
+count from the same pins. The layout tool's session that resolves them
+counts the SRAMs' clock pins into the mean, which sign-off's own helper
+leaves out, so the pins it names differ from sign-off's; on release 1.2
+their arrivals lay within 0.13 ps of sign-off's.
 
 ``make handoff`` fails when a view is missing or empty, and it reads each
 view back once before it writes the manifest:
@@ -66,13 +77,18 @@ View                              Read-back
 ================================  ============================================================
 LEF                               Read by the timer. The macro must have a size and its supply
                                   pins, and the file must end with ``END LIBRARY``
-Liberty                           Read by the timer, one corner at a time. ``dcc_top`` must have
-                                  exactly the abstract's signal pins
+Liberty                           Read by the timer, one corner at a time. Each view's block
+                                  (``dcc_top`` or ``dcc_channel``) must have exactly its
+                                  abstract's signal pins
 Netlist and SPEF                  The netlist is linked and each corner's SPEF read onto it.
                                   Every net it names must exist, the file must end on a whole
                                   record, and at most 1% of loaded nets may lack parasitics
-Constraints                       Each mode file is read on its level's netlist, and every
-                                  object that it names must exist
+Constraints                       Each mode file is read with its level's netlist and SS
+                                  parasitics (the partition's slow view at the top) and no
+                                  sign-off helper. It fails on a leftover ``source``, a missing
+                                  object, a delay not counted from a register clock pin or a
+                                  port without a delay, and must equal the constraints of the
+                                  session that resolved it
 ODB, DEF, physical netlist        Each is read, and the three must hold the same instances
 GDS                               Read by KLayout. The top cell must be ``dcc_top``, with shapes
                                   of its own and child cells
