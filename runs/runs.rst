@@ -81,6 +81,11 @@ dcc_channel  88530fc      GDS        +35.2       0           +10.2   not judged 
 dcc_top      88530fc      GDS        met         0           -6.8    14 tracks    0      6,514       ``trunk_lane``
 dcc_channel  fbde65d      GDS        +33.3       0           +10.2   not judged   0      11,854      ``release``
 dcc_top      fbde65d      GDS        +0.1        0           +8.8    28 tracks    0      6,703       ``release``
+dcc_channel  2b64027      ECO        met         0           met     not judged   not    not kept    ``eco_pair_off``
+                                                                                  run
+dcc_channel  e18538b      ECO        +35.2       0           +10.2   not judged   0      11,856      ``eco_pair_off``
+dcc_top      dabba90      ECO        +3.4        0           +8.8    not judged   not    not kept    ``eco_pair_off``
+                                                                                  run
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
 
 The run at f57b85b follows three RTL and constraint changes after c9d2b67
