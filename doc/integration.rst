@@ -9,16 +9,21 @@ clock it, bring it up and test it, and what the partition promises if you
 reuse it on its own. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the structure in ``doc/plan.rst``.
 
-The figures below come from the hand-off of the release build
+The figures below come from the hand-off of release 1.3
 (``runs/release.rst``): one ``make signoff`` from a clean clone of commit
-fbde65d, with the partition's and the top's final databases, the parasitics
-from their sign-off extraction, and ``make handoff`` run on them. Each
+ca1a208, which built release 1.2 and the pairing switch's ECO on it
+(``runs/eco_pair_off.rst``), with the ECO's final databases of both
+levels, the parasitics from their sign-off extraction, and ``make
+handoff`` run on them. Each
 table names the hand-off file or the run that it comes from, and
 ``runs/closure_third_pass.rst``, ``runs/closure_axi_outputs.rst`` and
 ``runs/trunk_lane.rst`` give the runs that led to these layouts. Where the
 hand-off has no figure, the text says that it was not measured. Both levels
 end SIGNOFF PASS, and flat timing and the flat clock report pass, so the
-block is signed off.
+block is signed off. Release 1.2's hand-off, from the same tree's
+release 1.2 layouts, differs from these tables by at most 0.2 ps but in
+the AXI inputs' implied delay (655.3 ps there), which the top's timing ECO
+moved.
 
 Hand-off views
 --------------
@@ -334,7 +339,7 @@ build/handoff/dcc_channel.v --top dcc_top --trace-only``:
 Chain      Clock       Flops               Lockup latches
 =========  ==========  ==================  ===============
 0 to 7     core_clk    18,214 to 18,223    9 each
-8          ring_clk    976                 9
+8          ring_clk    992                 9
 =========  ==========  ==================  ===============
 
 Chains 2, 5 and 7 invert their data and the others do not. ``make
@@ -409,16 +414,16 @@ Worst over the eight copies, from ``build/handoff/port_budgets.txt``:
 =========================  ======  ========  ==========  ===========  ===============================
 Group                      Side    Budget    Implied     Headroom     Worst pin
 =========================  ======  ========  ==========  ===========  ===============================
-AXI                        in      530       655.3       -125.3       ``u_ch1/axi_arlen[0]``
-AXI                        out     530       558.3       -28.3        ``u_ch3/axi_rdata[42]``
-HBM                        in      440       589.8       -149.8       ``u_ch1/hbm_rx_data[49]``
-HBM                        out     440       456.7       -16.7        ``u_ch1/hbm_tx_data[200]``
-``mem_req_*``              in      471.5     1,664.6     -1,193.1     ``u_ch7/mem_req_ready``
-``mem_req_*``              out     471.5     458.1       13.4         ``u_ch0/mem_req_valid``
-``chain_e_*``              in      300       1,648.1     -1,348.1     ``u_ch7/chain_e_out_ready``
-``chain_e_*``              out     300       473.6       -173.6       ``u_ch1/chain_e_in_ready``
-``chain_w_*``              in      300       351.0       -51.0        ``u_ch7/chain_w_in_data[74]``
-``chain_w_*``              out     300       486.2       -186.2       ``u_ch6/chain_w_out_valid``
+AXI                        in      530       652.0       -122.0       ``u_ch0/axi_arlen[0]``
+AXI                        out     530       558.4       -28.4        ``u_ch3/axi_rdata[42]``
+HBM                        in      440       589.7       -149.7       ``u_ch1/hbm_rx_data[49]``
+HBM                        out     440       456.8       -16.8        ``u_ch1/hbm_tx_data[200]``
+``mem_req_*``              in      471.5     1,664.5     -1,193.0     ``u_ch7/mem_req_ready``
+``mem_req_*``              out     471.5     458.3       13.2         ``u_ch0/mem_req_valid``
+``chain_e_*``              in      300       1,648.0     -1,348.0     ``u_ch7/chain_e_out_ready``
+``chain_e_*``              out     300       473.7       -173.7       ``u_ch1/chain_e_in_ready``
+``chain_w_*``              in      300       350.9       -50.9        ``u_ch7/chain_w_in_data[74]``
+``chain_w_*``              out     300       486.3       -186.3       ``u_ch6/chain_w_out_valid``
 =========================  ======  ========  ==========  ===========  ===============================
 
 Only the ``mem_req_*`` outputs stay within their budget on this measure,
@@ -446,9 +451,9 @@ copies:
 Figure                                    SS (ps)           FF (ps)
 ========================================  ================  ================
 Pin to flops, minimum                     228.4 to 229.5    155.6 to 156.3
-Pin to flops, mean                        247.6 to 248.6    172.2 to 172.9
-Pin to flops, maximum                     264.3 to 265.4    187.7 to 188.4
-Pin to SRAM clock pins                    209.6 to 222.7    142.9 to 160.7
+Pin to flops, mean                        247.7 to 248.7    172.3 to 173.0
+Pin to flops, maximum                     264.4 to 265.4    187.7 to 188.4
+Pin to SRAM clock pins                    209.8 to 222.8    143.1 to 160.8
 Top's arrival at the eight partition      312.6 to 319.1    227.3 to 233.8
 pins (block pin to partition pin)
 ========================================  ================  ================
@@ -460,12 +465,12 @@ the mean of its feeding registers:
 ============================================  ==========  ==========
 SRAM clock pin                                SS (ps)     FF (ps)
 ============================================  ==========  ==========
-``u_staging.g_sram[0]`` ``clk``               29.7        12.9
-``u_staging.g_sram[1]`` ``clk``               26.7        21.8
-``u_victim.g_rf[0]`` ``wclk``, ``rclk``       34.0, 39.1  26.1, 29.0
-``u_victim.g_rf[1]`` ``wclk``, ``rclk``       40.2, 44.6  31.4, 34.5
-``u_victim.g_rf[2]`` ``wclk``, ``rclk``       41.0, 43.0  31.6, 32.8
-``u_victim.g_rf[3]`` ``wclk``, ``rclk``       30.0, 35.7  27.6, 31.0
+``u_staging.g_sram[0]`` ``clk``               29.8        12.9
+``u_staging.g_sram[1]`` ``clk``               26.8        21.8
+``u_victim.g_rf[0]`` ``wclk``, ``rclk``       33.9, 38.9  26.1, 28.9
+``u_victim.g_rf[1]`` ``wclk``, ``rclk``       40.2, 44.5  31.4, 34.4
+``u_victim.g_rf[2]`` ``wclk``, ``rclk``       40.9, 42.9  31.5, 32.6
+``u_victim.g_rf[3]`` ``wclk``, ``rclk``       30.0, 35.7  27.7, 31.0
 ============================================  ==========  ==========
 
 The port budgets count from the mean clock arrival at the port registers,
@@ -477,9 +482,9 @@ outputs through any logic) against that mean, positive when later:
 Group                      SS (ps)     FF (ps)     Registers
 =========================  ==========  ==========  ===========
 AXI                        -1.0        -0.7        1,260
-HBM                        +3.3        +2.3        1,247
+HBM                        +3.4        +2.3        1,247
 ``mem_req_*``              -3.3        -2.5        357
-``chain_w_*``              +0.6        +0.6        263
+``chain_w_*``              +0.7        +0.6        263
 Test                       -2.3        -2.0        18
 =========================  ==========  ==========  ===========
 
@@ -498,15 +503,15 @@ Budget                                      Limit       SS           FF
 ==========================================  ==========  ===========  ===========
 Block pin to every partition pin            310 ps      319.1 ps     233.8 ps
 Spread of the partition pins                20 ps       6.5 ps       6.4 ps
-Partition pin to its latest sink            245 ps      265.4 ps     188.4 ps
-Skew within a partition                     60 ps       54.7 ps      44.7 ps
-Top's flops against the partitions' mean    20 ps       3.1 ps       13.8 ps
+Partition pin to its latest sink            245 ps      265.5 ps     188.5 ps
+Skew within a partition                     60 ps       54.6 ps      44.6 ps
+Top's flops against the partitions' mean    20 ps       3.2 ps       13.8 ps
 ==========================================  ==========  ===========  ===========
 
 At SS the trunk is up to 9 ps and the partition's tree 20 ps over its
 budget, and their sum meets the insertion target
 (``runs/trunk_lane.rst``). The top's flops (542.8 to 584.1 ps at SS)
-stand 3.1 ps before the partitions' mean at SS and 13.8 ps before it at
+stand 3.2 ps before the partitions' mean at SS and 13.8 ps before it at
 FF, since their delay chains of BUFx2 cells lose more delay from SS to FF
 than the partitions' trees do. The partition's AXI inputs carry their
 -10 ps minimum for that reason.
@@ -520,16 +525,18 @@ copy and every loaded net annotated (``build/handoff/flat/timing_*.log``):
 ==================  =================  =================
 Mode and corner     Setup              Hold
 ==================  =================  =================
-``func``, SS        +0.5 ps            +41.2 ps
-``func``, FF        +149.8 ps          +11.3 ps
-``shift``, SS       +11.0 ps           +25.9 ps
-``shift``, FF       +797.7 ps          +8.8 ps
+``func``, SS        +1.3 ps            +38.8 ps
+``func``, FF        +149.6 ps          +11.3 ps
+``shift``, SS       +19.1 ps           +25.9 ps
+``shift``, FF       +722.0 ps          +8.8 ps
 ==================  =================  =================
 
 Setup and hold pass at both corners in both modes. The closest setup
-paths at SS are far-memory inputs into ``u_rsp_station7``, whose hold
-padding the top's ECO sizes (``constraints/dcc_top_eco.sdc``), and AXI
-inputs into ``u_ch5`` and ``u_ch0``. The top's own timing reads those
+paths at SS are AXI inputs into ``u_ch4`` (+1.3 ps). Release 1.3's timing
+ECO of the top moved the hold buffers of the top on every flat path within
+5 ps of its limit, the far-memory inputs into ``u_rsp_station7`` and AXI
+inputs into ``u_ch5``, ``u_ch0`` and ``u_ch1`` among them, to the SLVT
+threshold (``runs/eco_pair_off.rst``). The top's own timing reads those
 outputs 52 to 56 ps kinder than the flat run, because the register that
 its budgets count from is clocked later than the flat mean, so both ECO
 stages aim the AXI outputs inside their budgets
