@@ -1,6 +1,112 @@
 Release builds
 ==============
 
+Release 1.3
+-----------
+
+Release 1.3 was built by one ``make signoff`` and then one ``make
+handoff`` in a clean clone of commit ca1a208, with ``build/`` a link to an
+empty folder. ``make signoff`` builds release 1.2's layouts as before,
+then the pairing switch's ECO on them (``eco_pair_off.rst``), and runs the
+sign-off command and the project's own checks for both releases: release
+1.2's steps and the ECO's side by side, each partition before its top. The
+commits after ca1a208 change records and documents only.
+
+The machine has 15 cores and 47 GB of memory. The flow ran with 8 threads
+and each whole sign-off run with 8 jobs, two runs at a time. From 18:31 a
+dry run of CI ran in another clone (below). Load average and memory in use,
+sampled every five minutes:
+
+==========  ==============  ==========
+Time        Load (1 min)    Memory
+==========  ==============  ==========
+17:12       12.8            22 GB
+17:27       17.5            31 GB
+17:57       17.0            34 GB
+18:32       19.1            28 GB
+18:57       24.0            35 GB
+19:07       13.1            23 GB
+==========  ==============  ==========
+
+=====================================================  ===========
+Step                                                   Time
+=====================================================  ===========
+``make signoff``, 17:01 to 19:10                       128 min 14 s
+  synthesis and flow of both levels, with the ECOs     about 10 min
+  the partitions' whole sign-off runs, side by side    about 38 min
+  the tops' whole sign-off runs, side by side          about 70 min
+  the project's own checks of both releases            about 10 min
+``make handoff``                                       4 min 45 s
+=====================================================  ===========
+
+::
+
+    check signoff_dcc_channel: passed (SIGNOFF PASS)
+    check signoff_dcc_channel_pair_off: passed (SIGNOFF PASS)
+    check signoff_dcc_top: passed (SIGNOFF PASS)
+    check scan_shift_dcc_channel: passed
+    check scan_shift_dcc_top: passed
+    check four_state_reset_dcc_channel: passed
+    check four_state_reset_dcc_top: passed
+    check flat_timing: passed
+    check flat_clock: passed
+    check cell_shares: passed
+    check ir_drop_sum: passed
+    check floorplan_dcc_channel: passed
+    check floorplan_dcc_top: passed
+    check signoff_dcc_top_pair_off: passed (SIGNOFF PASS)
+    check scan_shift_dcc_channel_pair_off: passed
+    check scan_shift_dcc_top_pair_off: passed
+    check four_state_reset_dcc_channel_pair_off: passed
+    check four_state_reset_dcc_top_pair_off: passed
+    check flat_timing_pair_off: passed
+    check flat_clock_pair_off: passed
+    check cell_shares_pair_off: passed
+    check ir_drop_sum_pair_off: passed
+    check floorplan_dcc_channel_pair_off: passed
+    check floorplan_dcc_top_pair_off: passed
+    make signoff: every step ran; open items stand in signoff/pending
+    handoff check: PASS
+    make handoff: build/handoff holds 37 files
+
+The four whole runs::
+
+    SIGNOFF PASS dcc_channel: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dcc_channel_pair_off: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dcc_top: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS dcc_top_pair_off: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Release 1.2's figures came out as in its own release build below, to the
+tenth of a picosecond. The ECO's:
+
+==============================================  ==================  ==================
+Figure                                          Partition (ECO)     Top (ECO)
+==============================================  ==================  ==================
+Setup slack, worst mode and corner              +35.2 ps            +3.4 ps
+Hold slack, worst mode and corner               +10.2 ps            +8.8 ps
+Static IR drop, VDD and VSS                     0.75%, 0.67%        1.27%, 1.02%
+Cells added, removed, resized, moved            14, 0, 0, 0         0, 0, 49, 0
+Nets rerouted                                   48                  0
+Power on the workload                           62.4 mW             508.3 mW
+==============================================  ==================  ==================
+
+Each ``[frozen]`` goal passed (partition: at most 20 cells added and 60 nets
+rerouted, none removed, resized or moved; top: at most 64 cells resized,
+none added, removed or moved, no net rerouted). Flat timing on the ECO's
+layouts read +1.3 ps of setup at SS and +11.3 ps of hold at FF in
+``func``, +19.1 ps and +8.8 ps in ``shift``; the flat clock report 584.5 ps
+of insertion at SS and 422.2 ps at FF, skew 62.0 ps and 51.8 ps; hold
+buffers 1.81% and SLVT 11.67% of the flat cell area; and the IR drops of
+both levels together 2.02% on VDD and 1.69% on VSS. The power figures
+differ from release 1.2's because the patched workload runs other phases.
+
+The clone stood where no copy of the locked limits lay beside it, so its
+sign-off runs reported ``lock`` as not applicable; the release runs below,
+in the working checkout, passed it. A dry run of CI (``.ci/run``, ``make
+ci``) in a fresh clone of 46e8308 with an empty ``HOME`` passed in 41 min
+38 s, beside the tops' sign-off runs.
+
+
 Release 1.2
 -----------
 
