@@ -8,8 +8,10 @@ a copy of the frozen sources, and the layout change is a script on the
 partition's final database (``eco/pair_off/eco.tcl``, ``make eco-layout``).
 The top keeps its netlist and layout, is timed again with the changed
 partition's views, and its GDS is merged again with the changed
-partition's. All figures below are from the build of release 1.2's clean
-clone (fbde65d's layouts) with the ECO run on it.
+partition's. The figures below are from the ECO run on the layouts of
+release 1.2's release build (fbde65d), and again, the same, in release
+1.3's build from a clean clone of ca1a208 (``release.rst``), which rebuilt
+those layouts exactly.
 
 The change
 ----------
@@ -160,8 +162,9 @@ changed partition's final parasitics, names the first hold buffer of the
 top on each path with less than 5 ps of setup slack; at FF each is kept
 where its paths keep 15 ps of flat hold; and each kept buffer moves to the
 SLVT cell of its size in place, whose layout differs only in its implant.
-On the ECO's build it named 49 buffers on 51 paths, and kept all 49 (the
-least hold among them was well above 15 ps). The top's configuration keeps
+On the release build it named 49 buffers on 51 paths (the worst at -5.7 ps
+in this session), and kept all 49: the least flat hold among their paths
+at FF was 65.6 ps. The top's configuration keeps
 ports, logic, placement, pins and outline, with goals of no cell added,
 removed or moved and no net rerouted.
 
@@ -176,8 +179,9 @@ Flat setup and hold, ``shift``              not run        +19.1, +8.8
 Cells resized (``frozen``)                  none           49
 ==========================================  =============  =============
 
-The flat figures of this table come from ``scripts/flat_timing.tcl`` on
-the partition's and the top's parasitics from trial sign-off runs of the
-ECO configurations (``--only``) on this build. The flat setup margin
-stays thin: the reference that the budgets count from moves with any change
-of the clock tree's sinks, by a few picoseconds either way.
+The "before" figures come from trial sign-off runs of the ECO
+configurations (``--only``) before the top's timing ECO; the "after"
+figures are those of release 1.3's build (``release.rst``), whose whole
+sign-off runs and flat timing read the same. The flat setup margin stays
+thin: the reference that the budgets count from moves with any change of
+the clock tree's sinks, by a few picoseconds either way.
