@@ -441,3 +441,28 @@ Known limits
 The far-memory port runs at half its width. Scan has no compression, so a
 chain is about 7,800 flops long. The partition is planned above the
 requirements' cell estimate, as explained under the channel partition.
+
+Pairing switch (release 1.3)
+----------------------------
+
+Release 1.3 adds CTRL bit 2, ``pair_off``, with which a placement never
+keeps a partner line (``doc/interface.rst``). It is built as a functional
+ECO on release 1.2's databases, which stay as they were: the RTL and
+testbench changes are patches in ``eco/pair_off/``, and the layout change
+is a script on the final partition.
+
+The change lies inside the partition and adds no port: one ring-domain
+register for the bit and its read-back, one more bit of the ring side's
+copy register, one core-domain register for the core's copy, and one more
+input to the merge decision. The switch enters the decision through a new
+gate on its encoding term (``merge_enc != ENC_RAW``), which comes from the
+compressor's output register, so that no placed gate changes and the path
+from the block's metadata keeps its length. Each new register is a scan
+flop, stitched after its nearest neighbour in a chain of its own clock, and
+the new copy bit crosses under the existing handshake.
+
+The change's size sets the ECO's goals: about three scan flops and ten
+gates, and no placed cell moved or removed. The top keeps its cells and
+wires; where the changed partition moves a flat path's margin, its hold
+buffers may change threshold in place. ``runs/eco_pair_off.rst`` gives the
+result.
