@@ -87,7 +87,7 @@ dcc_channel  e18538b      ECO        +35.2       0           +10.2   not judged 
 dcc_top      dabba90      ECO        +3.4        0           +8.8    not judged   not    not kept    ``eco_pair_off``
                                                                                   run
 dcc_channel  ca1a208      ECO        +35.2       0           +10.2   not judged   0      11,856      ``release``
-dcc_top      ca1a208      ECO        +3.4        0           +8.8    28 tracks    0      6,703       ``release``
+dcc_top      ca1a208      ECO        +3.4        0           +8.8    not run      0      6,703       ``release``
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
 
 The run at f57b85b follows three RTL and constraint changes after c9d2b67
