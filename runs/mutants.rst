@@ -110,3 +110,35 @@ One survivor remains at the top, ``dcc_hazard.sv`` line 380 in ``u_ch1``,
 which inverts bit 7 of the auxiliary field that a placement's tracker entry
 carries. A placement reads only bits 5 to 0 of that field, so no test at
 the ports can reach it.
+
+Release 1.3
+-----------
+
+The pairing switch's patched RTL and benches (``eco/pair_off/``) draw their
+own mutants. The ECO configurations' whole runs in release 1.3's build
+(``release.rst``) give:
+
+==========  ==================  ===============  ===========  ======
+Level       All modules         Control logic    Bars         Result
+==========  ==================  ===============  ===========  ======
+Partition   29 of 30            17 of 20         26 and 14    Pass
+Top         28 of 30            19 of 20         26 and 14    Pass
+==========  ==================  ===============  ===========  ======
+
+The drawn mutant that holds ``pairing_allowed`` at 1, so that the switch
+does nothing, is caught by the ring run's check of CTRL bit 2. Seven
+survivors remain, and none has had a new test yet:
+
+- At the partition, the three of release 1.2 above (``dcc_first_one.sv``
+  line 27, ``dcc_hazard.sv`` line 167 and ``dcc_staging.sv`` line 571), and
+  ``dcc_read_track.sv`` line 445, which holds bit 1 of ``wait_count`` at 0.
+  After a placement that evicts both old lines, the tracker then waits one
+  cycle instead of three before it launches the next block read. With the
+  switch on such placements are common, and whether the early launch can
+  reach a port has not been worked out; it is open.
+- At the top, ``dcc_hazard.sv`` line 380 in ``u_ch1`` (above, out of reach
+  of the ports); ``dcc_staging.sv`` line 220 in ``u_ch3``, which lets any
+  commit clear the current flag of a matching older staging entry; and
+  ``dcc_reset_sync.sv`` line 14 in ``u_ch0``, which holds the port reset
+  synchronizer's second stage at 1, so that ``u_ch0``'s ports leave reset
+  one cycle early. The last two have not been analysed and are open.
