@@ -139,6 +139,7 @@ survivors remain, and none has had a new test yet:
 - At the top, ``dcc_hazard.sv`` line 380 in ``u_ch1`` (above, out of reach
   of the ports); ``dcc_staging.sv`` line 220 in ``u_ch3``, which lets any
   commit clear the current flag of a matching older staging entry; and
-  ``dcc_reset_sync.sv`` line 14 in ``u_ch0``, which holds the port reset
-  synchronizer's second stage at 1, so that ``u_ch0``'s ports leave reset
-  one cycle early. The last two have not been analysed and are open.
+  ``dcc_reset_sync.sv`` line 14 in ``u_ch0``, which holds the second stage
+  of ``u_ch0``'s port reset synchronizer at 1, so that the reset that it
+  gives the port logic is never asserted. The last two have not been
+  analysed and are open.
