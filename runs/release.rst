@@ -106,6 +106,23 @@ in the working checkout, passed it. A dry run of CI (``.ci/run``, ``make
 ci``) in a fresh clone of 46e8308 with an empty ``HOME`` passed in 41 min
 38 s, beside the tops' sign-off runs.
 
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` ran on each of the ECO's
+configurations in the working checkout on the clone's build, each with its
+own ``--out``, after ``runs/signoff.csv`` took the clone's recorded figures:
+the partition with 6 jobs from 19:03 to 19:49, and the top with 8 jobs from
+19:13 to 20:25, beside each other and, until 19:45, beside the dry run of
+CI::
+
+    SIGNOFF PASS dcc_channel_pair_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcc_top_pair_off: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both passed ``lock`` and ``record``. Release 1.2's configurations had
+passed their release runs on the same layouts (below), which the clone
+rebuilt byte for byte: its final DEFs of both levels equal release 1.2's.
+
 
 Release 1.2
 -----------
