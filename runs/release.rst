@@ -113,8 +113,8 @@ Release bars
 configurations in the working checkout on the clone's build, each with its
 own ``--out``, after ``runs/signoff.csv`` took the clone's recorded figures:
 the partition with 6 jobs from 19:03 to 19:49, and the top with 8 jobs from
-19:13 to 20:25, beside each other and, until 19:45, beside the dry run of
-CI::
+19:13 to 20:22, beside each other, the partition's first minutes also beside
+the end of the dry run of CI::
 
     SIGNOFF PASS dcc_channel_pair_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS dcc_top_pair_off: 31 passed; not applicable: antenna, rebuilt, faults
