@@ -203,21 +203,15 @@ ci: test-scripts ci-function ci-channel ci-top
 test-scripts:
 	scripts/test_scripts.sh
 
-# Release 1.2's RTL and testbench are locked, so its mutants are left to
-# make signoff; the pairing switch's patched copy gets them on every run
-ci-function: eco-sources
+ci-function:
 	scripts/listed.sh signoff_dcc_channel_function \
-	    signoff run signoff/dcc_channel.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_dcc_channel
+	    signoff run signoff/dcc_channel.toml --only lock,design,bench,mutants,coverage -j 8 \
+	    --out build/signoff/ci_dcc_channel
 	scripts/listed.sh signoff_dcc_top_function \
-	    signoff run signoff/dcc_top.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_dcc_top
-	scripts/listed.sh signoff_dcc_channel_pair_off_function \
-	    signoff run signoff/dcc_channel_pair_off.toml --only lock,design,bench,mutants,coverage -j 8 \
-	    --out build/signoff/ci_dcc_channel_pair_off
-	scripts/listed.sh signoff_dcc_top_pair_off_function \
-	    signoff run signoff/dcc_top_pair_off.toml --only lock,design,bench,mutants,coverage -j 8 \
-	    --out build/signoff/ci_dcc_top_pair_off
-	scripts/listed.sh whitebox_pair_off $(MAKE) --no-print-directory eco-whitebox
-	scripts/listed.sh whitebox_check_case sh -c '! $(MAKE) --no-print-directory eco-whitebox-wrong'
+	    signoff run signoff/dcc_top.toml --only lock,design,bench,mutants,coverage -j 8 \
+	    --out build/signoff/ci_dcc_top
+	scripts/listed.sh whitebox_pair_off $(MAKE) --no-print-directory whitebox
+	scripts/listed.sh whitebox_check_case sh -c '! $(MAKE) --no-print-directory whitebox-wrong'
 
 ci-channel: place
 	scripts/listed.sh floorplan_dcc_channel $(MAKE) --no-print-directory check-floorplan
@@ -233,34 +227,19 @@ ci-top: top-synth
 	scripts/listed.sh early_dcc_top \
 	    signoff run signoff/dcc_top.toml --early $(TOP)/place.def --out build/signoff/ci_dcc_top_early
 
-# Sign-off from a clean checkout: both levels to GDS, then the pairing
-# switch's ECO on those databases, the sign-off command on each level of
-# both releases, the partition before the top, and the project's own
-# checks of what it does not measure. Release 1.2's steps and the ECO's run
-# side by side, each in its order. Every step runs; each failure must stand
-# in signoff/pending, and the target fails at the end otherwise.
-SIGNOFF_STEPS_1.2 := signoff_dcc_channel signoff_dcc_top scan_shift_dcc_channel scan_shift_dcc_top \
+# Sign-off from a clean checkout: both levels to GDS, the sign-off command
+# on each level, the partition before the top, and the project's own
+# checks of what it does not measure. Every step runs; each failure must
+# stand in signoff/pending, and the target fails at the end otherwise.
+SIGNOFF_STEPS := signoff_dcc_channel signoff_dcc_top scan_shift_dcc_channel scan_shift_dcc_top \
     four_state_reset_dcc_channel four_state_reset_dcc_top flat_timing flat_clock cell_shares \
     ir_drop_sum floorplan_dcc_channel floorplan_dcc_top
-SIGNOFF_STEPS_1.3 := signoff_dcc_channel_pair_off signoff_dcc_top_pair_off scan_shift_dcc_channel_pair_off \
-    scan_shift_dcc_top_pair_off four_state_reset_dcc_channel_pair_off four_state_reset_dcc_top_pair_off \
-    flat_timing_pair_off flat_clock_pair_off cell_shares_pair_off ir_drop_sum_pair_off \
-    floorplan_dcc_channel_pair_off floorplan_dcc_top_pair_off
-# The ECO's steps start two minutes later, so that the two sign-off runs
-# of a level never write runs/signoff.csv at the same moment.
-signoff: final top-final eco-synth eco-top-synth eco-layout eco-abstract eco-top
-	@$(MAKE) --no-print-directory signoff-steps SIGNOFF_RELEASE=1.2 & first=$$!; \
-	sleep 120; $(MAKE) --no-print-directory signoff-steps SIGNOFF_RELEASE=1.3 & second=$$!; \
-	wait $$first; first=$$?; wait $$second; second=$$?; \
-	test $$first -eq 0 && test $$second -eq 0
-	@echo "make signoff: every step ran; open items stand in signoff/pending"
-
-.PHONY: signoff-steps
-signoff-steps:
-	@failed=""; for step in $(SIGNOFF_STEPS_$(SIGNOFF_RELEASE)); do \
+signoff: final top-final
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	    scripts/listed.sh $$step $(MAKE) --no-print-directory own-$$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: unlisted failures in release $(SIGNOFF_RELEASE):$$failed"; false; fi
+	if [ -n "$$failed" ]; then echo "make signoff: unlisted failures:$$failed"; false; fi
+	@echo "make signoff: every step ran; open items stand in signoff/pending"
 
 .PHONY: own-signoff_dcc_channel own-signoff_dcc_top own-scan_shift_dcc_channel own-scan_shift_dcc_top \
     own-four_state_reset_dcc_channel own-four_state_reset_dcc_top own-flat_timing own-flat_clock \
@@ -279,12 +258,11 @@ own-floorplan_dcc_top: check-top-floorplan
 # Flat timing and the flat clock report: the top's final netlist with the
 # partition's in each copy, and each level's extracted parasitics from its
 SIGNOFF_OUT := build/signoff
-# sign-off run, in one session for each mode and corner. The fifth
-# argument names the configurations' suffix, empty for release 1.2's.
+# sign-off run, in one session for each mode and corner
 flat_settings = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
-    FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/dcc_top$(5)/layout/final.v FLAT_CHANNEL_NETLIST=$(SIGNOFF_OUT)/dcc_channel$(5)/layout/final.v \
-    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/dcc_top$(5)/parasitics/$(3).spef FLAT_CHANNEL_SPEF=$(SIGNOFF_OUT)/dcc_channel$(5)/parasitics/$(3).spef \
-    FLAT_SDC="constraints/dcc_top_$(1).sdc constraints/dcc_flat.sdc" FLAT_REPORT_DIR=build/flat$(5:_%=/%)/$(4)_$(1)_$(2)
+    FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/dcc_top/layout/final.v FLAT_CHANNEL_NETLIST=$(SIGNOFF_OUT)/dcc_channel/layout/final.v \
+    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/dcc_top/parasitics/$(3).spef FLAT_CHANNEL_SPEF=$(SIGNOFF_OUT)/dcc_channel/parasitics/$(3).spef \
+    FLAT_SDC="constraints/dcc_top_$(1).sdc constraints/dcc_flat.sdc" FLAT_REPORT_DIR=build/flat/$(4)_$(1)_$(2)
 own-flat_timing:
 	@status=0; for run in "func slow SS" "func fast FF" "shift slow SS" "shift fast FF"; do \
 	    set -- $$run; \
@@ -305,14 +283,42 @@ own-cell_shares:
 own-ir_drop_sum:
 	python3 scripts/ir_drop_sum.py $(SIGNOFF_OUT)/dcc_channel/report.json $(SIGNOFF_OUT)/dcc_top/report.json
 
-# Hand-off views of release 1.3, the pairing switch's ECO on release 1.2
-HANDOFF_CHANNEL_FINAL ?= build/eco/pair_off/dcc_channel
-HANDOFF_TOP_FINAL ?= build/eco/pair_off/dcc_top
-HANDOFF_CHANNEL_VIEWS ?= build/eco/pair_off/abstract
-HANDOFF_CHANNEL_SIGNOFF ?= $(SIGNOFF_OUT)/dcc_channel_pair_off
-HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/dcc_top_pair_off
-HANDOFF_FLAT ?= build/flat/pair_off
+# Hand-off views
 include Makefile.handoff
 
-# Functional ECO on the released databases
-include Makefile.eco
+# White-box run of the pairing switch. The sign-off testbench never
+# reaches inside the partition, so the merge decision that meets the
+# landing of the core's copy of pair_off runs in a testbench of its own,
+# which forces u_ring_node.cfg_pair_off at each edge from three before a
+# merge decision to three after it.
+.PHONY: whitebox whitebox-wrong
+WHITEBOX := build/whitebox
+WHITEBOX_FILES := models/fakeram7_64x256.sv models/fakeregfile_128x64.sv \
+    $(addprefix rtl/,dcc_pkg.sv dcc_sync.sv dcc_reset_sync.sv dcc_clock_gate.sv dcc_sram_64x256.sv \
+    dcc_rf_128x64.sv dcc_skid_buffer.sv dcc_queue.sv dcc_first_one.sv dcc_ring_node.sv dcc_block_parser.sv \
+    dcc_decompress.sv dcc_compress.sv dcc_axi_if.sv dcc_read_track.sv dcc_hazard.sv dcc_staging.sv \
+    dcc_victim.sv dcc_hbm_if.sv dcc_mem_if.sv dcc_channel.sv) \
+    tb/dcc_ref_pkg.sv tb/dcc_bench_pkg.sv tb/dcc_axi_manager.sv tb/dcc_hbm_model.sv tb/dcc_mem_model.sv \
+    tb/dcc_ring_driver.sv models/ICGx1_ASAP7_75t_R.sv tb/dcc_channel_whitebox_tb.sv
+
+# Run the white-box testbench, and pass only on its exit status together
+# with its own PASS line
+# $(call whitebox_run,NAME,PLUSARGS)
+whitebox_run = mkdir -p $(WHITEBOX) && printf '%s\n' $(WHITEBOX_FILES) > $(WHITEBOX)/files.f && \
+    { $(subst {top},dcc_channel_whitebox_tb,$(subst {files},$(WHITEBOX)/files.f,$(GATESIM))) $(2) \
+      > $(WHITEBOX)/$(1).log 2>&1; status=$$?; } ; \
+    grep -E '^(whitebox|WHITEBOX|ERROR)' $(WHITEBOX)/$(1).log; \
+    if [ $$status -eq 0 ] && grep -q '^WHITEBOX PASS' $(WHITEBOX)/$(1).log && \
+       ! grep -q '^WHITEBOX FAIL' $(WHITEBOX)/$(1).log; then \
+        echo "$(1): PASS"; \
+    else \
+        echo "$(1): FAIL, see $(WHITEBOX)/$(1).log"; exit 1; \
+    fi
+
+whitebox:
+	@$(call whitebox_run,whitebox,)
+
+# The same run told to expect the opposite outcome at every offset but the
+# merge decision's own edge, so it must end in FAIL
+whitebox-wrong:
+	@$(call whitebox_run,whitebox-wrong,+wrong_expectation)

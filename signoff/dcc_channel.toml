@@ -107,7 +107,7 @@ reason = "request and acknowledge of the four-phase handshakes that copy setting
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.g_settings.copy_data"]
-to = ["u_ring_node.cfg_chsel", "u_ring_node.cfg_enable", "u_ring_node.cfg_sweep", "u_ring_node.cfg_sweep_last"]
+to = ["u_ring_node.cfg_chsel", "u_ring_node.cfg_enable", "u_ring_node.cfg_sweep", "u_ring_node.cfg_sweep_last", "u_ring_node.cfg_pair_off"]
 reason = "settings held stable in the ring domain while the synchronized copy request loads them into the core"
 
 [[crossing]]
