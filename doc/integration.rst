@@ -315,6 +315,10 @@ the cache), write ``CTRL`` with 0x01 (or 0x05) instead and skip the sweep.
 The sweep runs once after each core reset, so writing the sweep bit again
 does not repeat it.
 
+After a ring reset alone, write ``CHSEL`` first, then ``SWEEP_LAST`` and
+``CTRL``, as at bring-up: every such write copies the whole set, and the port
+stays closed until ``CTRL`` is written with its enable bit.
+
 Run the probe only while the port is closed. Every CTRL write starts a new
 copy to the core, so probing a running channel writes its enable bit to 0,
 which closes the AXI port, and changes its pairing. You may change
@@ -345,9 +349,10 @@ Chain      Clock       Flops               Lockup latches
 Chains 2, 5 and 7 invert their data and the others do not. ``make
 scan-shift-top`` shifted a pattern through all nine chains of the final
 netlists with no mismatch. In ``shift``, set
-``scan_en`` and ``test_mode`` to 1 and run both clocks at 10 ns. Clock gates
-are then open through their test pin and the reset synchronizers pass the
-reset ports straight through. Every port has a 3.0 ns budget at the block in
+``scan_en`` and ``test_mode`` to 1 and run both clocks at 10 ns. ``scan_en``
+opens the clock gates through their test pin, and ``test_mode`` makes the
+reset synchronizers pass the reset ports straight through. In capture, with
+``test_mode`` 1 and ``scan_en`` 0, the clock gates follow their enables. Every port has a 3.0 ns budget at the block in
 ``shift``, and ``scan_en`` reaches the whole block within 7 ns. In ``func``
 both test ports must be 0, and the scan ends carry no setup check.
 

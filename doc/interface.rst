@@ -59,7 +59,8 @@ A block holds at most two lines, and both have the same tag. A line in
 encoding ``RAW`` uses the whole payload (bytes 8 to 71), whichever slot its
 metadata is in, and the other slot is then invalid. A block whose metadata
 is all zero is empty. The sweep (see `Initialization`_) writes all-zero
-blocks.
+blocks. An invalid slot of a block that a placement writes has its metadata
+written as 0, and its payload too unless the block holds a RAW line.
 
 Encodings
 ~~~~~~~~~
@@ -113,9 +114,8 @@ ring_clk        in     1       Configuration ring clock, 5.0 ns, asynchronous
                                to ``core_clk``
 core_rst_n      in     1       Core reset, active low, asynchronous assertion
 ring_rst_n      in     1       Ring reset, active low, asynchronous assertion
-scan_en         in     1       Scan shift enable
-test_mode       in     1       Test mode: clock gates open, reset
-                               synchronizers bypassed
+scan_en         in     1       Scan shift enable; opens the clock gates
+test_mode       in     1       Test mode: reset synchronizers bypassed
 scan_in         in     9       Chains 0 to 7 on ``core_clk``, chain 8 on
                                ``ring_clk``
 scan_out        out    9       Chain outputs
@@ -185,7 +185,9 @@ The partition keeps up to 32 block reads outstanding. It sustains one block
 every two cycles on ``hbm_rx`` as long as the controller returns beat 0 of
 each block within 58 cycles of its read command (the round-trip bound). The
 testbench's controller model returns beat 0 from 10 to 48 cycles after the
-command.
+command. The controller may return beat 0 in any cycle after the read
+command and pause between the two beats of a block, and far memory may
+answer in any cycle after a request.
 
 Memory link to the top (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,7 +360,8 @@ writeback are never split. The far-memory port joins them into one
 returns as two chain beats in consecutive cycles, beat 0 first.
 
 Without contention, a request of partition k passes 8 - k eastbound station
-registers on its way to the far-memory port, one a cycle, and a response to
+registers on its way to the far-memory port, one a cycle, and one cycle more
+at each station whose last packet came from its other input. A response to
 partition k passes 8 - k westbound station registers before its port
 register. The station registers and this count are the same as when the
 chains ran in the block's north and south channels.
@@ -390,8 +393,8 @@ Ordering
 
 Responses with the same ID come in the order of their requests. Responses
 with different IDs come in any order, and a read that misses lets later
-reads with other IDs pass it. The two beats of a read response are
-consecutive on R; responses are never interleaved. B responses come in the
+reads with other IDs pass it. ``axi_rvalid`` may fall between the two beats
+of a read response, and no other beat comes between them. B responses come in the
 order of the writes' AW transfers. Write data (W) follow the order of AW, and
 the partition accepts W beats only for an AW that it has accepted.
 
@@ -402,9 +405,12 @@ With no contention, a read hit in HBM returns its first R beat at most 8
 cycles after beat 0 of its block is transferred on ``hbm_rx`` (the hit
 latency), counted from that edge to the edge at which the first R beat is
 transferred with ``axi_rready`` held at 1. Hits run at the link's full rate,
-one block every two cycles. Writes are placed at the compressor's rate: one
-line every ``64 / COMPRESS_BYTES`` cycles, and at least 240 lines every 1,000
-cycles with the controller model above and ``pair_off`` 0.
+one block every two cycles. With ``pair_off`` 0 and single-line writes to
+distinct blocks, writes are placed at the compressor's rate: one line every
+``64 / COMPRESS_BYTES`` cycles, and one every two cycles at 64, where the
+link sets the rate. That rate holds with a controller that is always ready
+and returns beat 0 in the cycle after each read command, and with the
+controller model above it is at least 240 lines every 1,000 cycles.
 
 With ``pair_off`` 1, a placement into a block that holds the dirty partner
 of its line also costs a writeback, two beats on ``mem_req``, and the
@@ -454,13 +460,18 @@ buffer or in the block) is parked, with its data in a staging entry that it
 reserved at lookup, and is returned after the older one. A read that is
 returned at once frees its reservation. A read that needs a staging entry
 and finds none free waits, and holds back the lookups behind it, so the
-entries that are reserved always belong to the oldest reads.
+entries that are reserved always belong to the oldest reads. How many reads the partition
+takes while older reads wait is free.
+
+Placements join the tracker too, in the order in which they start, so a read
+is returned only after the blocks of the older placements have arrived.
 
 Writes
 ~~~~~~
 
 A legal write takes a free staging entry that no read has reserved. When no
-such entry is free, ``axi_awready`` stays 0. Both W beats are written into
+such entry is free, up to two more writes are accepted and wait for one, and
+``axi_awready`` then stays 0. Both W beats are written into
 the staging buffer, the entry becomes the line's latest copy (an older
 entry for the same line stops matching reads), and the B response is sent.
 From then on every read finds the new data.
@@ -518,7 +529,9 @@ victim entries of one line are sent in the order of their evictions, and a
 writeback is not sent while an earlier writeback of the same line is waiting
 for its acknowledgement. The entry is freed when the acknowledgement arrives,
 and until then reads of its line are served from it, unless a newer copy has
-been placed. When the victim buffer is full, placement waits.
+been placed. A placement waits until two victim entries are free, whatever
+it evicts. A writeback can leave on ``mem_req`` before the block write that
+evicted its line has left on ``hbm_tx``.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -534,7 +547,8 @@ Writes to the two lines of one pair                        Both are placed; the 
                                                            and ``pair_off`` is 0.
 Placements while a CTRL write changes ``pair_off``         Each uses the old or the new value, with one change
                                                            point per partition (see `Pairing switch`_).
-Read of a line in staging                                  Served from staging, not from HBM.
+Read of a line in staging                                  Served from staging, not from HBM, after the older
+                                                           placements' blocks.
 Read of a line in the victim buffer                        Served from the victim buffer until a newer copy is
                                                            placed or the writeback is acknowledged.
 Read of a locked block                                     Waits for the unlock, then reads the new block.
@@ -589,17 +603,24 @@ Address  Name          R/W   Reset     Bits
 0x09     SCRATCH       R/W   0x00      No effect
 =======  ============  ====  ========  ===========================================
 
+Bits that a register's row does not list read 0 and ignore writes. Change
+CHSEL only while the port is closed, because misses and writebacks take
+address bits [12:7] from the core's copy when they are sent.
+
 CTRL, CHSEL and SWEEP_LAST are core settings. They live in the ring domain,
 and the core keeps a copy. After a ring write to any of them, STATUS bit 0
 is 1 until the core has taken a copy of all of them. The copy moves by a
 four-phase request and acknowledge handshake, one whole set at a time; a
 write during a transfer is followed by another transfer. Status bits 1 to 4
-come from the core by the same kind of handshake, and show the core's state
-a few ring cycles late.
+come from the core by the same kind of handshake. They follow the core at
+most 12 ring cycles late, so they may show the old state for a read or two
+after bit 0 reads 0. While ``core_rst_n`` is asserted they read 0 from at
+most 12 ring cycles after its assertion.
 
 The AXI port is open (``axi_awready`` and ``axi_arready`` may be 1) only when
 the core has a copy, its enable bit is 1, and either its sweep bit is 0 or
-the sweep is done.
+the sweep is done. A closed port still takes the W beats of the writes that
+it has accepted and answers every accepted request.
 
 Pairing switch
 ~~~~~~~~~~~~~~
@@ -653,17 +674,22 @@ Initialization
 After power-up the HBM contents are undefined. When the core receives a copy
 whose sweep bit is 1 and its sweep is not done, it writes empty blocks to
 block indices 0 to SWEEP_LAST, one block every two cycles (about 32 ms for
-all 2^24 blocks), and then sets sweep done. The sweep starts once no block
-write or read command is pending, and the AXI port stays closed while it
-runs. The sweep ends, and the port opens, once its last block is loaded
-into the link's output register; that block may still wait there for
+all 2^24 blocks), and then sets sweep done. The sweep starts once every
+placement that has started has loaded both beats of its block write into
+the link's output register and no block read command is pending. No
+placement starts while a sweep is pending or running, so no placement's
+block write comes between the sweep's, and staged lines are placed after
+it. The AXI port stays closed while the sweep runs. The sweep ends, and the
+port opens, once beat 1 of its last block is loaded into the link's output
+register; that block may still wait there for
 ``hbm_tx_ready``, and every command of a later access leaves on the link
 behind it. Sweep done stays set until the next core reset, so writing the sweep
 bit again does not start another sweep. Software sets CHSEL, SWEEP_LAST
 and then CTRL to 0x03, and waits for STATUS bit 4. Software that knows the
 HBM contents (a testbench that starts with empty blocks, or a core reset that
 keeps the cache) sets CTRL to 0x01 and skips the sweep. Either value may
-have bit 2 set to turn pairing off.
+have bit 2 set to turn pairing off. Which lines of blocks 0 to SWEEP_LAST
+survive a sweep asked for on a running channel is free.
 
 Software that needs to know whether the partition has the pairing switch
 probes it while the AXI port is still closed, before it writes the real
@@ -691,6 +717,10 @@ core_rst_n     16 ``core_clk`` cycles    Clears every core-domain register: the
                                          transactions. After it, the core asks the
                                          ring side for a copy, and the port opens as
                                          above. The ring's registers are kept.
+                                         Writes whose lines are still in staging
+                                         or the victim buffer are lost,
+                                         acknowledged or not; HBM keeps the
+                                         blocks written before the reset.
 ring_rst_n     4 ``ring_clk`` cycles     Returns the ring-side registers to their
                                          reset values and drops the packet in each
                                          node. The core's copy is kept until the
@@ -709,6 +739,7 @@ Modes
 -----
 
 In ``func`` both clocks run at their periods and ``scan_en`` and
-``test_mode`` are 0. In ``shift`` both clocks run at 10 ns, ``scan_en`` and
-``test_mode`` are 1, clock gates are open through their test pin, and the
-reset synchronizers pass the reset ports straight through.
+``test_mode`` are 0. In ``shift`` both clocks run at 10 ns and ``scan_en``
+and ``test_mode`` are 1. ``scan_en`` opens the clock gates through their test
+pin, and ``test_mode`` makes the reset synchronizers pass the reset ports
+straight through.

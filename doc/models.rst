@@ -284,7 +284,9 @@ follows.
 - The merge decision, its dirty evictions and the value of ``pair_off`` that
   it used are registered together, in the cycle in which the victim buffer
   has room for those evictions. While a placement waits for room, each cycle
-  decides afresh with the copy of that cycle.
+  decides afresh with the copy of that cycle. The design waits for two free
+  entries whatever the placement evicts, so here the model is looser: it
+  decides in every state in which the design decides, and in some more.
 - The block is written in the cycle after the decision, and the evictions
   enter the victim buffer in that cycle. Only acknowledgements can change the
   victim buffer in between, so the room found at the decision is still

@@ -67,8 +67,8 @@ entries of 256 bits                                                one read, one
 
 The victim buffer tracks 32 lines, half of what its four macros hold,
 because its address table and search are paid for in cells and the
-partition is already above its planned size. Placement waits when it is
-full.
+partition is already above its planned size. A placement waits until two
+entries are free, whatever it evicts.
 
 Both macros have typical-only Liberty, so every timing and power figure that
 rests on them is an estimate, and sign-off derates them by 10%. Their pins
@@ -439,7 +439,7 @@ Known limits
 ------------
 
 The far-memory port runs at half its width. Scan has no compression, so a
-chain is about 7,800 flops long. The partition is planned above the
+chain is about 18,200 flops long. The partition is planned above the
 requirements' cell estimate, as explained under the channel partition.
 
 Pairing switch (release 1.3)
