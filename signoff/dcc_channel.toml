@@ -105,6 +105,12 @@ from = ["u_ring_node.g_settings.copy_idle", "u_ring_node.g_settings.copy_request
 reason = "request and acknowledge of the four-phase handshakes that copy settings to the core and status to the ring, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.second_stage"]
+to = ["u_ring_node.g_settings.u_core_reset_sync.first_stage"]
+reason = "the synchronized core reset, carried into the ring domain through a two-flop synchronizer so that the ring side clears the core's status while the core is held in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.g_settings.copy_data"]
 to = ["u_ring_node.cfg_chsel", "u_ring_node.cfg_enable", "u_ring_node.cfg_sweep", "u_ring_node.cfg_sweep_last", "u_ring_node.cfg_pair_off"]
