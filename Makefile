@@ -85,7 +85,7 @@ $(CHANNEL)/cts.done: $(CHANNEL)/cts.sha
 route: $(CHANNEL)/route.done
 
 $(CHANNEL)/route.sha: $(CHANNEL)/cts.done FORCE
-	@$(call stamp,$@,$(CHANNEL)/cts.sha,)
+	@$(call stamp,$@,$(CHANNEL)/cts.sha flow/dcc_channel/route_layers.tcl,)
 
 $(CHANNEL)/route.done: $(CHANNEL)/route.sha
 	$(call layout_stage,dcc_channel,route,do-route)

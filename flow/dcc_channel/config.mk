@@ -94,6 +94,8 @@ export SETUP_SLACK_MARGIN = 5
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# Routing and GDS: the macros' GDS cells are empty
+# Routing and GDS: the global router keeps less in reserve on the vertical
+# layers (route_layers.tcl), and the macros' GDS cells are empty
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export GDS_ALLOW_EMPTY = fake.*
 export SKIP_REPORT_METRICS = 1
