@@ -212,6 +212,7 @@ ci-function:
 	    --out build/signoff/ci_dcc_top
 	scripts/listed.sh whitebox_pair_off $(MAKE) --no-print-directory whitebox
 	scripts/listed.sh whitebox_check_case sh -c '! $(MAKE) --no-print-directory whitebox-wrong'
+	scripts/listed.sh width_bench $(MAKE) --no-print-directory width-bench
 
 ci-channel: place
 	scripts/listed.sh floorplan_dcc_channel $(MAKE) --no-print-directory check-floorplan
@@ -291,7 +292,7 @@ include Makefile.handoff
 # landing of the core's copy of pair_off runs in a testbench of its own,
 # which forces u_ring_node.cfg_pair_off at each edge from three before a
 # merge decision to three after it.
-.PHONY: whitebox whitebox-wrong
+.PHONY: whitebox whitebox-wrong width-bench
 WHITEBOX := build/whitebox
 WHITEBOX_FILES := models/fakeram7_64x256.sv models/fakeregfile_128x64.sv \
     $(addprefix rtl/,dcc_pkg.sv dcc_sync.sv dcc_reset_sync.sv dcc_clock_gate.sv dcc_sram_64x256.sv \
@@ -322,3 +323,20 @@ whitebox:
 # merge decision's own edge, so it must end in FAIL
 whitebox-wrong:
 	@$(call whitebox_run,whitebox-wrong,+wrong_expectation)
+
+# The partition at the other compressor widths. Sign-off's bench runs the
+# partition as built, at 32 bytes, so the write rate at 16 and 64 bytes
+# runs in a testbench of its own that sets the width.
+WIDTH := build/width
+
+width-bench:
+	@mkdir -p $(WIDTH); status=0; for bytes in 16 64; do \
+	    $(subst {top},dcc_channel_width_tb,$(subst {files},tb/dcc_channel_width_tb.f,$(GATESIM))) \
+	        -GCOMPRESS_BYTES=$$bytes +test=write_rate > $(WIDTH)/width_$$bytes.log 2>&1; run=$$?; \
+	    grep -E '^(write_rate|ERROR)' $(WIDTH)/width_$$bytes.log; \
+	    if [ $$run -eq 0 ] && grep -q '^BENCH PASS' $(WIDTH)/width_$$bytes.log; then \
+	        echo "width-bench $$bytes bytes: PASS"; \
+	    else \
+	        echo "width-bench $$bytes bytes: FAIL, see $(WIDTH)/width_$$bytes.log"; status=1; \
+	    fi; \
+	done; exit $$status

@@ -66,17 +66,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency+sweep",
       "+test=miss",
       "+test=ordering",
-      "+test=errors",
-      "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=errors+ring",
+      "+test=core_reset+ring_reset",
       "+test=handshake +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=sweep",
       "+test=random +seed=7",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=sweep_in_traffic",
+      "+test=write_rate",
+      "+test=status_in_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -70,17 +70,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency+sweep",
       "+test=miss",
-      "+test=ring",
+      "+test=ring+ring_reset",
       "+test=core_reset +verilator+rand+reset+2",
-      "+test=ring_reset",
       "+test=random +seed=3",
-      "+test=sweep",
       "+test=collisions",
-      "+test=errors",
-      "+test=interleave",
-      "+test=reset_sweep"
+      "+test=errors+interleave",
+      "+test=reset_sweep",
+      "+test=sweep_in_traffic",
+      "+test=write_rate",
+      "+test=status_in_reset"
     ]
   },
   "spec": "doc/interface.rst",
