@@ -130,8 +130,11 @@ What the models leave out
 Core and ring resets are out of scope, and so are the configuration ring,
 the sweep and illegal requests. A write, a fill and a writeback are each one
 message, and each block is one link beat. The R channel takes any number of
-responses in a cycle, and the compressor's latency is folded into the
-placement's wait for its block. Encodings are reduced to compressed or RAW.
+responses in a cycle, and the compressor's latency, with the staging
+feed's read-ahead, is folded into the placement's wait for its block. The
+hazard unit's search and decision are one step, so write groups that
+overlap in the design, one searching while the last one decides, follow
+each other in the model. Encodings are reduced to compressed or RAW.
 Only one block index is modelled, so the lock table has one entry and
 placements of different blocks never overlap. Writeback tags are the victim
 entries themselves, and 2 miss tags stand for 16.

@@ -107,9 +107,16 @@ A write is staged, acknowledged, and then placed in its block by
 read-modify-write. The compressor examines ``COMPRESS_BYTES`` bytes a cycle
 (32 at first, 16 to 64 allowed) and packs one line every 64 /
 ``COMPRESS_BYTES`` cycles, so the write rate is 500 lines per 1,000 cycles at
-32 bytes. Each placement takes one block read and one block write, two link
-cycles each way, so writes and hits share the incoming link: the bench
-measures them in separate phases.
+32 bytes. The staging feed reads the next line's lower half a cycle before
+the compressor takes the current line and its upper half a cycle later, the
+compressor starts on the lower half alone, and a hazard write group may
+search while the last one decides, so no stage holds placement below the
+compressor's rate. Each placement takes one block read and one block write,
+two link cycles each way, so at 64 bytes the link sets the rate at one line
+every two cycles, and writes and hits share the incoming link: the bench
+measures them in separate phases. With the controller model's 10 to 48
+cycles, the 24 block locks hold placement to about 430 lines per 1,000
+cycles.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -189,7 +196,10 @@ compressor and decompressor between them. Room is left beside every
 macro's pins for hold buffers. The partition routes up to M6. With both
 stacks on the north edge, the 53 um between them could not carry the 2,677
 nets that cross from the AXI interface to the rest (global route at 157%),
-so the victims stay in the south-east.
+so the victims stay in the south-east. The staging stack still blocks M3
+over the west third of the partition's width at its south edge, which
+nearly 2,900 nets cross, so the global router keeps 10% of M3 and M5
+in reserve, against the platform's 25% (``flow/dcc_channel/route_layers.tcl``).
 
 The macros block M1 to M4 only, so the chain and memory-link pins stand on
 M6, which crosses them, over the whole height of the west and east edges.
@@ -368,7 +378,12 @@ Both levels end with an ECO stage on the routed database
 (``flow/eco.tcl``). The partition gets a driver beside each output pin
 whose driver stands more than 80 um away, because its timing view folds
 that wire into the pin's capacitance. The top repairs slew, hold and setup
-on its own extraction, then hold in shift mode.
+on its own extraction, then hold in shift mode. Its hold repair runs with
+both corners loaded and pads some AXI inputs more than the fast corner
+alone needs, so the stage ends by moving the top's hold buffers on every
+path within 25 ps of its setup limit at SS to SLVT in place, where the
+path keeps 15 ps of hold at FF in both modes, each corner timed alone
+(``flow/dcc_top/faster_holds.tcl``).
 
 Each ECO aims the AXI outputs inside their budget, 15 ps in the partition
 and 60 ps at the top (``constraints/dcc_channel_eco.sdc`` and

@@ -23,6 +23,24 @@ does, use ``signoff run signoff/dcc_top.toml --only bench --out
 build/signoff/NAME``. A run prints its progress, its figures as ``FIGURE
 name value``, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
+Sign-off makes at most twelve runs of a bench, so some runs chain two
+tests, such as ``+test=core_reset+ring_reset``. Each test of such a run
+starts from both resets and ends with its own checks, and this plan names
+tests, not runs. At the partition the runs are ``workload``,
+``latency+sweep``, ``miss``, ``ordering``, ``errors+ring``,
+``core_reset+ring_reset``, ``handshake``, ``random``, ``collisions``,
+``sweep_in_traffic``, ``write_rate`` and ``status_in_reset``. At the top
+they are ``workload``, ``latency+sweep``, ``miss``, ``ring+ring_reset``,
+``core_reset``, ``random``, ``collisions``, ``errors+interleave``,
+``reset_sweep``, ``sweep_in_traffic``, ``write_rate`` and
+``status_in_reset``.
+
+Sign-off's bench runs the partition at its built width of 32 bytes. The
+bench ``tb/dcc_channel_width_tb.sv`` (file list
+``tb/dcc_channel_width_tb.f``) takes ``COMPRESS_BYTES`` as a parameter and
+runs the ``write_rate`` test on the partition at another width. ``make
+width-bench`` runs it at 16 and 64 bytes, in CI.
+
 The argument ``+verilator+rand+reset+2`` makes the simulator that sign-off
 uses start every register and memory from random contents. Sign-off's
 gate-level runs start every run from random contents as well.
@@ -248,21 +266,17 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - not applicable
      - Run outside CI (``doc/models.rst``).
 
-Pairing switch (release 1.3)
-----------------------------
+Pairing switch
+--------------
 
-Release 1.3's benches are release 1.2's with the patch
-``eco/pair_off/bench.patch``, which ``make eco-sources`` applies to a copy
-under ``build/eco/pair_off/tb``. The reference model takes ``pair_off``,
+The reference model takes ``pair_off``,
 and every block written to HBM is held to the rule of a change: each
 placement decided before the CTRL data byte uses the old value, each one
 decided after STATUS bit 0 reads 0 again uses the new value, and a
 partition changes value exactly once in between. A placement's decision
 lies between beat 1 of its block read on ``hbm_rx`` and beat 0 of its block
 write on ``hbm_tx``, and the bench orders decisions by their block writes.
-Each level keeps its twelve runs, and the new checks go into the runs below.
-The sign-off configurations ``signoff/dcc_channel_pair_off.toml`` and
-``signoff/dcc_top_pair_off.toml`` run them.
+The checks of the switch go into the tests below.
 
 .. list-table::
    :header-rows: 1
@@ -300,11 +314,11 @@ The sign-off configurations ``signoff/dcc_channel_pair_off.toml`` and
    * - A merge decision registered in the cycle in which the core's copy
        lands (white-box, the core's copy forced from three edges before
        the decision to three after)
-     - ``make eco-whitebox``
+     - ``make whitebox``
      - not applicable
      - Pass, 8 trials: a copy landing 1 to 3 edges before the decision
        evicts the partner, one landing on its edge or after keeps it. Its
-       twin ``make eco-whitebox-wrong`` expects the opposite and fails.
+       twin ``make whitebox-wrong`` expects the opposite and fails.
    * - Throughput with the switch off, and with it on (paired writes on
        every channel, and the two lines of one pair rewritten in turn)
      - ``workload``
@@ -314,20 +328,9 @@ The sign-off configurations ``signoff/dcc_channel_pair_off.toml`` and
      - ``latency``
      - ``latency``
      - 6 cycles at both levels.
-   * - Mutants and coverage of the patched design
-     - sign-off ``mutants``, ``coverage``
-     - sign-off ``mutants``, ``coverage``
-     - Partition 29 of 30 and 17 of 20, top 28 of 30 and 19 of 20; 100% of
-       lines and branches at both levels. The drawn mutant that holds
-       ``pairing_allowed`` at 1 is caught by ``ring``.
-   * - Scan shift and four-state reset on the ECO's final netlists
-     - ``make eco-scan-shift-channel``, ``make eco-reset-x-channel``
-     - ``make eco-scan-shift-top``, ``make eco-reset-x-top``
-     - The partition passes: 9 chains, the new registers in chain 5 and
-       chain 8; 20 control outputs known after reset.
 
-The workload keeps release 1.2's phases and figures with the switch off
-and adds two phases with it on. Far memory answers every cycle in those two
+
+The workload has its phases with the switch off and two more with it on. Far memory answers every cycle in those two
 phases.
 
 ==========================================  ==========  ==========================
@@ -348,6 +351,67 @@ next line of the same pair can be placed, about 40 cycles a line, so the
 writeback's round trip does not limit it. The partition's bench has no
 shared chain, so its paired figure is its own placement rate less the
 evictions.
+
+Sweep, write rate and status in a core reset
+--------------------------------------------
+
+Three tests and a monitor cover the rules of a sweep asked for on a running
+channel, the write rate and STATUS during a core reset. Each test failed on
+the RTL before commit 085b718 and passes on the RTL as it stands.
+
+The HBM model of every channel holds a monitor in every test of both
+levels. It checks that each block write is two consecutive write beats with
+``hbm_tx_last`` 0 then 1 and one index, and that a placement's block write
+(any metadata set) has a read command of its block since that block was
+last written. The sweep's empty blocks need no read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 24 24
+
+   * - Test and what it drives
+     - Checks
+     - Before the repairs
+     - Now
+   * - ``sweep_in_traffic``: SWEEP_LAST 8 and CTRL 0x01, 96 writes to
+       blocks 0 to 15 with reads, the controller model at 10 to 48 cycles,
+       then CTRL 0x03 or 0x07 written 10 to 160 cycles into the stream (six
+       trials at the partition, four on channels 0 and 5 at the top), a
+       core reset between trials, and every line read back
+     - The monitor, STATUS at the end (loaded, sweep done, open), nine
+       swept blocks, the port closed while the sweep runs, and the
+       reference model, which lets a line of a swept block return its last
+       write or far memory's copy
+     - Fails at both levels: a placement's block written after the sweep
+       had written it, and a lone beat 1
+     - Pass at both levels
+   * - ``write_rate``: 1,600 single-line writes to distinct empty blocks
+       with every B taken at once and no reads, the controller always
+       ready and answering in the cycle after each read command; then 800
+       with the controller model
+     - Block writes on ``hbm_tx`` per 1,000 cycles, leaving out 300 cycles
+       at each end: at least 97% of the nominal rate (485 at 32 bytes),
+       and 240 with the model
+     - Fails at both levels: 333.5
+     - 500.0 at both levels; 429.3 (partition) and 424.7 (top) with the
+       model
+   * - ``write_rate`` in ``make width-bench`` at 16 and 64 bytes
+     - As above: 242.5 at 16 and 485 at 64
+     - Fails: 200.0 at 16 and 333.5 at 64
+     - 250.0 at 16 (250.0 with the model) and 500.0 at 64 (426.8)
+   * - ``status_in_reset``: an open channel in traffic, the core reset held
+       for about 160 ring cycles, STATUS read every few ring cycles (every
+       partition in turn at the top)
+     - Bits 1 to 4 read 0 from 12 ring cycles after the assertion; after
+       the release bit 0 clears, the port opens again, a read queued during
+       the reset is taken, and STATUS reads 0x12
+     - Fails at both levels: 0x13 on every read in the reset
+     - Pass at both levels
+
+The monitor's placement check passes any read of the block since its last
+write, so a lookup's read would hide a placement that skipped its own. The
+rule that no block read command is pending when the sweep starts is not
+checked at the pins, where a placement's read and a lookup's look alike.
 
 Results
 -------
