@@ -301,8 +301,8 @@ Pairing switch (release 1.3)
 
 The functional ECO that adds CTRL bit 2 (``pair_off``) to release 1.2 was
 reviewed in the same way: the plan's ECO section against the
-specification, the RTL and the sign-off command's help. Bench runs are
-those of the patched testbenches (``eco/pair_off/bench.patch``).
+specification, the RTL and the sign-off command's help. The switch is part
+of the RTL and testbench since release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ those of the patched testbenches (``eco/pair_off/bench.patch``).
        partition); the same-cycle case is a white-box run; after a core
        reset the setting comes back from CTRL.
      - ``+test=random`` at both levels on every channel; ``make
-       eco-whitebox`` (white-box, forces the core's copy from three edges
+       whitebox`` (white-box, forces the core's copy from three edges
        before a merge decision to three after); ``+test=core_reset``.
    * - E3
      - A NAND2 on the merge decision cannot become a NAND3 in place, so
@@ -355,3 +355,54 @@ those of the patched testbenches (``eco/pair_off/bench.patch``).
      - The probe runs during bring-up with the port closed, then the real
        setting is written; the integration notes say so.
      - ``+test=ring`` at both levels (the bring-up probe).
+
+Repairs of release 1.4
+----------------------
+
+The repairs of the sweep on a running channel, the write rate and STATUS
+during a core reset (commit 085b718) were read against the specification
+and the RTL in the same way, with cases worked cycle by cycle and short
+simulations of the partition at 16, 32 and 64 bytes and of the ring node
+alone. Overlapping write groups, the staging head's hand-over, the
+compressor's read-ahead and STATUS in a core reset held in every case
+tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A sweep has started with SWEEP_LAST 0x3FFF; a ring reset and a CHSEL
+       write then copy CTRL 0 to the core. Placements were held only while
+       the core's sweep bit was set, so 16 of them started while the sweep
+       ran, and their writes put the blocks back as they were before it.
+     - Minor
+     - Placements are held for every cycle in which the sweep is busy
+       (e3f475c).
+     - ``+test=sweep_in_traffic`` at both levels, with the sweep bit
+       withdrawn during the sweep.
+   * - F2
+     - A ring reset while the core changes state: at the release the ring
+       side takes the status that the core offered before the reset, and
+       STATUS showed it up to 53 ring cycles after the core's change (the
+       same before the repairs).
+     - Minor
+     - None in the RTL. The specification bounds the lag after a ring
+       reset from the reset's end: bits 1 to 4 may show the state from
+       before it for up to 16 ring cycles after it ends, two turns of
+       the status handshake (the probe read the new state 12 ring cycles
+       after the release).
+     - ``doc/interface.rst``, Registers of a partition; no bench run
+       checks it.
+   * - F3
+     - The test ``sweep_in_traffic`` read STATUS as soon as the sweep's
+       last block was on the link, while the bits may follow the core 12
+       ring cycles late; it failed once at 16 bytes.
+     - Minor
+     - The test reads STATUS after the allowed lag.
+     - ``+test=sweep_in_traffic``.

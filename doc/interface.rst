@@ -614,8 +614,10 @@ four-phase request and acknowledge handshake, one whole set at a time; a
 write during a transfer is followed by another transfer. Status bits 1 to 4
 come from the core by the same kind of handshake. They follow the core at
 most 12 ring cycles late, so they may show the old state for a read or two
-after bit 0 reads 0. While ``core_rst_n`` is asserted they read 0 from at
-most 12 ring cycles after its assertion.
+after bit 0 reads 0. After a ring reset they may show the core's state
+from before the reset for up to 16 ring cycles after the reset ends. While
+``core_rst_n`` is asserted they read 0 from at most 12 ring cycles after its
+assertion.
 
 The AXI port is open (``axi_awready`` and ``axi_arready`` may be 1) only when
 the core has a copy, its enable bit is 1, and either its sweep bit is 0 or
