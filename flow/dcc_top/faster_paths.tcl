@@ -1,13 +1,14 @@
-# Faster hold buffers on the top's slowest paths
+# Faster cells on the top's slowest paths
 
 # One session a corner and mode, as sign-off times them. The ECO stage
 # repairs hold with both corners loaded and pads some AXI inputs more than
-# sign-off's fast corner alone needs, so their setup at SS falls short. At
-# the slow corner every path with less setup slack than the aim names the
-# top's hold buffers of the regular threshold on it. At the fast corner a
-# named buffer stays named only where its paths keep the hold margin, and
-# the last session moves those buffers to the SLVT threshold, whose cells
-# share their layout with the regular ones, so no wire changes.
+# sign-off's fast corner alone needs, so their setup at SS falls short, and
+# its setup repair leaves a few paths just short by sign-off's extraction.
+# At the slow corner every path with less setup slack than the aim names the
+# top's combinational cells of the regular threshold on it. At the fast
+# corner a named cell stays named only where its paths keep the hold
+# margin, and the last session moves those cells to the SLVT threshold,
+# whose cells share their layout with the regular ones, so no wire changes.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(FASTER_CORNER)
 set mode $::env(FASTER_MODE)
@@ -30,7 +31,7 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 read_db $::env(FASTER_INPUT)
 set block [ord::get_db_block]
 
-# Move the buffers of the list, in the last session
+# Move the cells of the list, in the last session
 if {[info exists ::env(FASTER_OUTPUT)]} {
     set stream [open $list_file]
     set cells [lmap row [split [string trim [read $stream]] \n] {
@@ -42,11 +43,11 @@ if {[info exists ::env(FASTER_OUTPUT)]} {
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
         if {![string match "*_ASAP7_75t_R" $master]} {
-            error "Faster holds: $name is $master, not of the regular threshold"
+            error "Faster paths: $name is $master, not of the regular threshold"
         }
         $inst swapMaster [[ord::get_db] findMaster [regsub {_R$} $master _SL]]
     }
-    puts "Faster holds: [llength $cells] hold buffers moved to SLVT"
+    puts "Faster paths: [llength $cells] cells moved to SLVT"
 }
 
 # Time the mode on the routed wires
@@ -57,7 +58,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $report_dir/${mode}_$corner.spef
 read_spef $report_dir/${mode}_$corner.spef
 
-# Name the buffers on the slow paths
+# Name the cells on the slow paths
 if {[info exists ::env(FASTER_AIM)]} {
     set aim $::env(FASTER_AIM)
     set named [dict create]
@@ -67,22 +68,25 @@ if {[info exists ::env(FASTER_AIM)]} {
         set endpoint [get_full_name [get_property $path endpoint]]
         foreach point [get_property $path points] {
             set name [get_full_name [get_property $point pin]]
-            if {[regexp {^(hold\d+)/Y$} $name -> cell] &&
-                [string match "*_ASAP7_75t_R" [get_property [get_cells $cell] ref_name]]} {
+            if {![regexp {^([^/]+)/Y$} $name -> cell]} {
+                continue
+            }
+            set master [get_property [get_cells $cell] ref_name]
+            if {[string match "*_ASAP7_75t_R" $master] && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
                 dict lappend named $cell $endpoint
             }
         }
-        puts [format "Faster holds: setup %.1f ps at %s" [get_property $path slack] $endpoint]
+        puts [format "Faster paths: setup %.1f ps at %s" [get_property $path slack] $endpoint]
     }
     set stream [open $list_file w]
     dict for {cell endpoints} $named {
         puts $stream [list $cell [lsort -unique $endpoints]]
     }
     close $stream
-    puts "Faster holds: [llength $paths] paths under $aim ps of setup slack, [dict size $named] buffers named"
+    puts "Faster paths: [llength $paths] paths under $aim ps of setup slack, [dict size $named] cells named"
 }
 
-# Keep the buffers whose paths keep the hold margin
+# Keep the cells whose paths keep the hold margin
 if {[info exists ::env(FASTER_KEEP)]} {
     set keep $::env(FASTER_KEEP)
     set stream [open $list_file]
@@ -91,18 +95,13 @@ if {[info exists ::env(FASTER_KEEP)]} {
     set kept {}
     foreach row $named {
         lassign $row cell endpoints
-        set least ""
-        foreach endpoint $endpoints {
-            set path [lindex [find_timing_paths -path_delay min -through [get_pins $cell/Y] -to [get_pins $endpoint]] 0]
-            set slack [get_property $path slack]
-            if {$least eq "" || $slack < $least} {
-                set least $slack
-            }
-        }
+        # Every path through the cell counts, not only the slow ones
+        set path [lindex [find_timing_paths -path_delay min -through [get_pins $cell/Y]] 0]
+        set least [get_property $path slack]
         if {$least >= $keep} {
             lappend kept [list $cell $endpoints]
         }
-        puts [format "Faster holds: %s hold %.1f ps in %s at %s, %s" $cell $least $mode $tag \
+        puts [format "Faster paths: %s hold %.1f ps in %s at %s, %s" $cell $least $mode $tag \
             [expr {$least >= $keep ? "kept" : "dropped"}]]
     }
     set stream [open $list_file w]
@@ -110,7 +109,7 @@ if {[info exists ::env(FASTER_KEEP)]} {
         puts $stream $row
     }
     close $stream
-    puts "Faster holds: [llength $kept] of [llength $named] buffers keep $keep ps of hold in $mode at $tag"
+    puts "Faster paths: [llength $kept] of [llength $named] cells keep $keep ps of hold in $mode at $tag"
 }
 
 report_worst_slack -max -digits 1
