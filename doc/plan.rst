@@ -380,10 +380,10 @@ whose driver stands more than 80 um away, because its timing view folds
 that wire into the pin's capacitance. The top repairs slew, hold and setup
 on its own extraction, then hold in shift mode. Its hold repair runs with
 both corners loaded and pads some AXI inputs more than the fast corner
-alone needs, so the stage ends by moving the top's hold buffers on every
-path within 25 ps of its setup limit at SS to SLVT in place, where the
-path keeps 15 ps of hold at FF in both modes, each corner timed alone
-(``flow/dcc_top/faster_holds.tcl``).
+alone needs, so the stage ends by moving the top's regular-threshold
+cells on every path within 25 ps of its setup limit at SS to SLVT in place,
+where every path through the cell keeps 15 ps of hold at FF in both modes,
+each corner timed alone (``flow/dcc_top/faster_paths.tcl``).
 
 Each ECO aims the AXI outputs inside their budget, 15 ps in the partition
 and 60 ps at the top (``constraints/dcc_channel_eco.sdc`` and

@@ -64,25 +64,46 @@ corners in one session. Sign-off, which times the fast corner alone, read
 +34.3 ps of hold on ``axi1_awaddr[41]`` and +27.4 ps on ``axi2_arvalid`` at
 FF, so the padding was more than hold needs.
 
-The top's ECO stage now ends with ``flow/dcc_top/faster_holds.tcl``
-(a1cd45b). A session of the slow corner names the regular hold buffers on
-every path within 25 ps of its setup limit, since this session reads setup
-about 11 ps kinder than sign-off (-4.6 ps for sign-off's -15.6 ps). A
-session of the fast corner in each mode keeps those whose paths hold 15 ps
-of hold, and the last session swaps them to SLVT, whose cells share their
-layout with the regular ones, so no wire changes.
+The top's ECO stage now ends with ``flow/dcc_top/faster_paths.tcl``
+(a1cd45b, then f68b69f). A session of the slow corner names the top's
+combinational cells of the regular threshold on every path within 25 ps of
+its setup limit, since this session reads setup about 11 ps kinder than
+sign-off (-4.6 ps for sign-off's -15.6 ps). A session of the fast corner in
+each mode keeps those through which every path holds 15 ps of hold, and the
+last session swaps them to SLVT, whose cells share their layout with the
+regular ones, so no wire changes.
+
+The first version named only hold buffers and judged hold only at the slow
+paths' own endpoints. On the partition of 085b718:
 
 ========================================  ===========  ============  ===========
-Top, sign-off ``slack``                   Setup (SS)   Hold (FF)     Buffers
+Top, sign-off ``slack``                   Setup (SS)   Hold (FF)     Cells
                                                                      moved
 ========================================  ===========  ============  ===========
 After the ECO stage                       -15.6 ps     +7.2 ps       0
-All named buffers to SLVT                 +6.3 ps      +2.8 ps       716
+Named hold buffers to SLVT                +6.3 ps      +2.8 ps       716
 The same, far-memory inputs left out      -3.7 ps      +7.2 ps       543
 ========================================  ===========  ============  ===========
 
-The far-memory inputs have the narrowest window: with their buffers swapped
-``fm_rsp_valid`` keeps +2.8 ps of hold in shift at FF, and without the swap
-its setup misses by 3.7 ps. All 716 were taken. The figures come from
-``signoff run --only slack,electrical`` on the build in the working tree;
-the release build repeats them (``release.rst``).
+With the partition of e3f475c (one more term in the sweep's hold), the
+first version left ``fm_rsp_write`` 3.8 ps short on a path into the
+far-memory port's clock gate enable that holds no hold buffer, so the
+second names every regular combinational cell and judges hold on every
+path through it:
+
+========================================  ===========  ============  ===========
+Top, sign-off ``slack``                   Setup (SS)   Hold (FF)     Cells
+                                                                     moved
+========================================  ===========  ============  ===========
+Named hold buffers to SLVT                -3.8 ps      +5.2 ps       457
+Every named cell, hold on all paths       +12.3 ps     +1.8 ps       643
+The same, far-memory paths asked 33 ps    -3.8 ps      +3.7 ps       293
+more hold
+========================================  ===========  ============  ===========
+
+The far-memory inputs have the narrowest window, and sign-off reads their
+hold some 13 ps or more worse than this session: ``fm_rsp_data[20]`` keeps
++1.8 ps at FF with cells that this session read at 15 ps or more. The
+second row was taken. The figures come from ``signoff run --only
+slack,electrical`` on the build in the working tree; the release build
+repeats them (``release.rst``).
