@@ -2,11 +2,49 @@ Mutants
 =======
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 more in
-control logic, and runs every bench run on each. The current figures come
-from ``signoff run signoff/<level>.toml --only bench,coverage,mutants`` on
-the RTL as it stands at ad6f234, with the partition bench of commit 59916a5
-(``build/signoff/tb_channel/report.json``) and the top bench of commit
-92994d5 (``build/signoff/tb_top/report.json``).
+control logic, and runs every bench run on each.
+
+Release 1.4
+-----------
+
+The figures come from the whole sign-off run of each level in release
+1.4's build from a clean clone of b37089d (``release.rst``), on the RTL
+with the pairing switch and the repairs and the benches with their new
+tests.
+
+==========  ==================  ===============  ===========  ======
+Level       All modules         Control logic    Bars         Result
+==========  ==================  ===============  ===========  ======
+Partition   29 of 30            19 of 20         26 and 14    Pass
+Top         29 of 30            19 of 20         26 and 14    Pass
+==========  ==================  ===============  ===========  ======
+
+No test was added for the survivors below, each of which changes only the
+cycle in which something happens, and none of which a check at the ports
+can tell from the design:
+
+- Partition, ``dcc_first_one.sv`` line 27, stuck at 0 in a group of the
+  free-lock search: a free lock in that group is found one unlock later,
+  the survivor of release 1.2 too.
+- Partition, ``dcc_hazard.sv`` line 173, a write group's start held at 1
+  in the check's turn. An empty write group then takes a search cycle, or a
+  writeback check that starts in the same cycle passes the next turn to
+  another check, so reads and placements wait a cycle or two longer.
+- Top, ``dcc_hazard.sv`` line 389 in ``u_ch1``, bit 7 of the auxiliary
+  field of a placement's tracker entry inverted. A placement reads only
+  bits 5 to 0 of that field, as in release 1.2's survivor.
+- Top, ``dcc_staging.sv`` line 346 in ``u_ch2``, ``place_count > 1`` read
+  as ``> 0`` when the placement head is taken. With the last staged line
+  taken the head is then marked stale for one cycle, while the placement
+  queue is empty, so no placement can start, and the line table's read port
+  goes to the head's reload instead of a read's lookup for that cycle.
+
+Earlier releases
+----------------
+
+The figures below come from ``signoff run signoff/<level>.toml --only
+bench,coverage,mutants`` on the RTL at ad6f234, with the partition bench of
+commit 59916a5 and the top bench of commit 92994d5.
 
 ==========  ==================  ===============  ===========  ======
 Level       All modules         Control logic    Bars         Result

@@ -88,6 +88,25 @@ dcc_top      dabba90      ECO        +3.4        0           +8.8    not judged 
                                                                                   run
 dcc_channel  ca1a208      ECO        +35.2       0           +10.2   not judged   0      11,856      ``release``
 dcc_top      ca1a208      ECO        +3.4        0           +8.8    not run      0      6,703       ``release``
+dcc_channel  06f380c      global     not         not         not     5,829        not    not kept    ``layout_repairs``
+                          route      judged      judged      judged  tracks, 2    run
+                                                                     short
+dcc_channel  (trial)      route      not         not         not     988 tracks   0      not kept    ``layout_repairs``
+                                     judged      judged      judged  adjusted
+dcc_channel  277100c      route      not         not         not     128 tracks   0      not kept    ``layout_repairs``
+             (trial)                 judged      judged      judged  adjusted
+dcc_channel  085b718      GDS        +32.8       0           +10.1   184 tracks   0      not kept    ``layout_repairs``
+                                                                     adjusted
+dcc_top      085b718      GDS        -15.6       -337.0      +7.2    not judged   0      not kept    ``layout_repairs``
+dcc_top      a1cd45b      GDS        +6.3        0           +2.8    not judged   0      not kept    ``layout_repairs``
+dcc_top      (trial)      GDS        -3.7        not kept    +7.2    not judged   0      not kept    ``layout_repairs``
+dcc_channel  e3f475c      GDS        +21.9       0           +9.6    32 tracks    0      not kept    ``layout_repairs``
+                                                                     adjusted
+dcc_top      e3f475c      GDS        -3.8        -3.8        +5.2    not judged   0      not kept    ``layout_repairs``
+dcc_top      f68b69f      GDS        +12.3       0           +1.8    not judged   0      not kept    ``layout_repairs``
+dcc_top      (trial)      GDS        -3.8        -3.8        +3.7    not judged   0      not kept    ``layout_repairs``
+dcc_channel  b37089d      GDS        +21.9       0           +9.6    not judged   0      12,025      ``release``
+dcc_top      b37089d      GDS        +12.3       0           +1.8    not judged   0      6,160       ``release``
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
 
 The run at f57b85b follows three RTL and constraint changes after c9d2b67

@@ -1,20 +1,24 @@
 name,figure,value
+dcc_channel,bench_alternating_write_lines_per_kcycle,25
 dcc_channel,bench_hit_blocks_per_kcycle,480.9
 dcc_channel,bench_hit_latency_cycles,6
-dcc_channel,bench_write_lines_per_kcycle,322.5
-dcc_channel,cell_area_um2,11854
+dcc_channel,bench_model_write_lines_per_kcycle_32,429.3
+dcc_channel,bench_paired_write_lines_per_kcycle,290
+dcc_channel,bench_prompt_write_lines_per_kcycle_32,500
+dcc_channel,bench_write_lines_per_kcycle,422.5
+dcc_channel,cell_area_um2,12024.8
 dcc_channel,core_area_um2,26514.8
 dcc_channel,die_area_um2,26514.8
-dcc_channel,excepted_endpoints,6410
+dcc_channel,excepted_endpoints,6440
 dcc_channel,exceptions,13
-dcc_channel,hold_slack_ns,0.010165
+dcc_channel,hold_slack_ns,0.009644
 dcc_channel,max_delays_ns,9.715
 dcc_channel,period_ns,0.943
-dcc_channel,power_mw,66.3412
-dcc_channel,setup_slack_ns,0.033306
-dcc_channel,synth_cells,54913
-dcc_channel,timed_endpoints,76032
-dcc_channel,wire_length_um,1.06035e+06
+dcc_channel,power_mw,62.5185
+dcc_channel,setup_slack_ns,0.021869
+dcc_channel,synth_cells,55290
+dcc_channel,timed_endpoints,75974
+dcc_channel,wire_length_um,1.07084e+06
 dcc_channel_pair_off,bench_alternating_write_lines_per_kcycle,24.1
 dcc_channel_pair_off,bench_hit_blocks_per_kcycle,480.9
 dcc_channel_pair_off,bench_hit_latency_cycles,6
@@ -33,22 +37,26 @@ dcc_channel_pair_off,setup_slack_ns,0.03515
 dcc_channel_pair_off,synth_cells,54597
 dcc_channel_pair_off,timed_endpoints,76044
 dcc_channel_pair_off,wire_length_um,1.0608e+06
+dcc_top,bench_alternating_write_lines_per_kcycle,21.4
 dcc_top,bench_hit_blocks_per_kcycle,481.9
 dcc_top,bench_hit_latency_cycles,6
-dcc_top,bench_write_lines_per_kcycle,321.2
-dcc_top,cell_area_um2,6702.85
+dcc_top,bench_model_write_lines_per_kcycle_32,424.7
+dcc_top,bench_paired_write_lines_per_kcycle,146.8
+dcc_top,bench_prompt_write_lines_per_kcycle_32,500
+dcc_top,bench_write_lines_per_kcycle,413.2
+dcc_top,cell_area_um2,6159.74
 dcc_top,core_area_um2,277514
 dcc_top,die_area_um2,277514
 dcc_top,excepted_endpoints,8933
 dcc_top,exceptions,10
-dcc_top,hold_slack_ns,0.008826
+dcc_top,hold_slack_ns,0.001811
 dcc_top,max_delays_ns,8.772
 dcc_top,period_ns,0.943
-dcc_top,power_mw,537.206
-dcc_top,setup_slack_ns,0.000139
-dcc_top,synth_cells,16568
-dcc_top,timed_endpoints,52298
-dcc_top,wire_length_um,415046
+dcc_top,power_mw,508.571
+dcc_top,setup_slack_ns,0.012281
+dcc_top,synth_cells,16570
+dcc_top,timed_endpoints,52290
+dcc_top,wire_length_um,386609
 dcc_top_pair_off,bench_alternating_write_lines_per_kcycle,22.2
 dcc_top_pair_off,bench_hit_blocks_per_kcycle,481.9
 dcc_top_pair_off,bench_hit_latency_cycles,6
