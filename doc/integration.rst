@@ -9,21 +9,17 @@ clock it, bring it up and test it, and what the partition promises if you
 reuse it on its own. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the structure in ``doc/plan.rst``.
 
-The figures below come from the hand-off of release 1.3
+The figures below come from the hand-off of release 1.4
 (``runs/release.rst``): one ``make signoff`` from a clean clone of commit
-ca1a208, which built release 1.2 and the pairing switch's ECO on it
-(``runs/eco_pair_off.rst``), with the ECO's final databases of both
-levels, the parasitics from their sign-off extraction, and ``make
-handoff`` run on them. Each
-table names the hand-off file or the run that it comes from, and
-``runs/closure_third_pass.rst``, ``runs/closure_axi_outputs.rst`` and
+b37089d, with the final databases of both levels, the parasitics from their
+sign-off extraction, and ``make handoff`` run on them. Each table names the
+hand-off file or the run that it comes from, and
+``runs/layout_repairs.rst``, ``runs/closure_axi_outputs.rst`` and
 ``runs/trunk_lane.rst`` give the runs that led to these layouts. Where the
 hand-off has no figure, the text says that it was not measured. Both levels
-end SIGNOFF PASS, and flat timing and the flat clock report pass, so the
-block is signed off. Release 1.2's hand-off, from the same tree's
-release 1.2 layouts, differs from these tables by at most 0.2 ps but in
-the AXI inputs' implied delay (655.3 ps there), which the top's timing ECO
-moved.
+end SIGNOFF PASS and flat timing passes, but the flat clock report misses
+its insertion target by 3.8 ps at SS and the partition's utilization is
+55.1% against 54%, so the block is not signed off (``signoff/pending``).
 
 Hand-off views
 --------------
@@ -191,14 +187,14 @@ drops:
 ========  ===============  ===========  ===========
 Rail      Partition        Top          Sum
 ========  ===============  ===========  ===========
-VDD       0.75%            1.26%        2.01%
-VSS       0.67%            1.02%        1.69%
+VDD       0.67%            1.26%        1.93%
+VSS       0.72%            1.06%        1.78%
 ========  ===============  ===========  ===========
 
 The sum adds the worst drop of each level, so it overstates the drop at
 any one cell, because the two worst points need not coincide.
 ``make own-ir_drop_sum`` adds them from the runs' reports; in the release
-build it gives 2.013% on VDD and 1.685% on VSS.
+build it gives 1.930% on VDD and 1.783% on VSS.
 
 For IR analysis each 64x256 macro takes 2.0 mW and each 128x64 macro
 1.2 mW. The block holds 16 and 32 of them.
@@ -228,12 +224,14 @@ report measures it
 ==============================================  ==============  ==============  ===============
 Figure                                          SS              FF              Target
 ==============================================  ==============  ==============  ===============
-Insertion, block pin to the latest sink         584.5 ps        422.2 ps        at most 595 ps
-Earliest sink                                   522.3 ps        370.3 ps
-Skew over 145,797 core flops and 80 SRAM pins   62.2 ps         51.9 ps         at most 100 ps
+Insertion, block pin to the latest sink         598.8 ps        439.6 ps        at most 595 ps
+Earliest sink                                   521.2 ps        367.6 ps
+Skew over 146,149 core flops and 80 SRAM pins   77.6 ps         72.0 ps         at most 100 ps
 ==============================================  ==============  ==============  ===============
 
-Insertion meets its target at SS with 10.5 ps to spare. Every crossing
+Insertion misses its target at SS by 3.8 ps, and the block is not signed
+off on it (``signoff/pending``); plan your tree for the 598.8 ps that it
+takes. Every crossing
 between the clocks goes through a synchronizer or a four-phase handshake,
 and each level bounds it to 943 ps with ``set_max_delay
 -ignore_clock_latency``. Your tree needs no relation between the two
@@ -342,8 +340,8 @@ build/handoff/dcc_channel.v --top dcc_top --trace-only``:
 =========  ==========  ==================  ===============
 Chain      Clock       Flops               Lockup latches
 =========  ==========  ==================  ===============
-0 to 7     core_clk    18,214 to 18,223    9 each
-8          ring_clk    992                 9
+0 to 7     core_clk    18,254 to 18,263    9 each
+8          ring_clk    1,008               9
 =========  ==========  ==================  ===============
 
 Chains 2, 5 and 7 invert their data and the others do not. ``make
@@ -419,23 +417,23 @@ Worst over the eight copies, from ``build/handoff/port_budgets.txt``:
 =========================  ======  ========  ==========  ===========  ===============================
 Group                      Side    Budget    Implied     Headroom     Worst pin
 =========================  ======  ========  ==========  ===========  ===============================
-AXI                        in      530       652.0       -122.0       ``u_ch0/axi_arlen[0]``
-AXI                        out     530       558.4       -28.4        ``u_ch3/axi_rdata[42]``
-HBM                        in      440       589.7       -149.7       ``u_ch1/hbm_rx_data[49]``
-HBM                        out     440       456.8       -16.8        ``u_ch1/hbm_tx_data[200]``
-``mem_req_*``              in      471.5     1,664.5     -1,193.0     ``u_ch7/mem_req_ready``
-``mem_req_*``              out     471.5     458.3       13.2         ``u_ch0/mem_req_valid``
-``chain_e_*``              in      300       1,648.0     -1,348.0     ``u_ch7/chain_e_out_ready``
-``chain_e_*``              out     300       473.7       -173.7       ``u_ch1/chain_e_in_ready``
-``chain_w_*``              in      300       350.9       -50.9        ``u_ch7/chain_w_in_data[74]``
-``chain_w_*``              out     300       486.3       -186.3       ``u_ch6/chain_w_out_valid``
+AXI                        in      530       581.1       -51.1        ``u_ch2/axi_wdata[212]``
+AXI                        out     530       554.2       -24.2        ``u_ch1/axi_rdata[251]``
+HBM                        in      440       545.7       -105.7       ``u_ch5/hbm_rx_data[243]``
+HBM                        out     440       485.8       -45.8        ``u_ch1/hbm_tx_write_index[22]``
+``mem_req_*``              in      471.5     1,777.0     -1,305.5     ``u_ch7/mem_req_ready``
+``mem_req_*``              out     471.5     441.5       30.0         ``u_ch7/mem_req_last``
+``chain_e_*``              in      300       1,757.7     -1,457.7     ``u_ch7/chain_e_out_ready``
+``chain_e_*``              out     300       506.9       -206.9       ``u_ch3/chain_e_out_valid``
+``chain_w_*``              in      300       310.9       -10.9        ``u_ch7/chain_w_in_data[4]``
+``chain_w_*``              out     300       526.1       -226.1       ``u_ch6/chain_w_out_valid``
 =========================  ======  ========  ==========  ===========  ===============================
 
 Only the ``mem_req_*`` outputs stay within their budget on this measure,
 while the top's sign-off, which times the same paths through the
 partition's views, passes at every corner. The measure joins two readings
 of the boundary: the top's view session places the partition pins about
-11 ps earlier than the flat report (301.8 to 308.3 ps against 312.6 to
+11 ps earlier than the flat report (301.2 to 307.7 ps against 312.6 to
 319.1 ps), and the arrival at a pin is set against the copy's mean flop
 arrival, not against the registers that capture it. Its excesses have not
 been traced path by path, so they are not known to be failing paths; the
@@ -449,33 +447,35 @@ Clock-latency budget
 The partition's own tree takes its ``core_clk`` pin to every flop and SRAM
 clock pin. Its figures, from the flat clock report through
 ``build/handoff/clock_latency_budget.txt``, agree in all eight copies
-within 1.1 ps at SS and 0.7 ps at FF. The table gives the range over the
+within 1.1 ps at SS and 0.9 ps at FF. The table gives the range over the
 copies:
 
 ========================================  ================  ================
 Figure                                    SS (ps)           FF (ps)
 ========================================  ================  ================
-Pin to flops, minimum                     228.4 to 229.5    155.6 to 156.3
-Pin to flops, mean                        247.7 to 248.7    172.3 to 173.0
-Pin to flops, maximum                     264.4 to 265.4    187.7 to 188.4
-Pin to SRAM clock pins                    209.8 to 222.8    143.1 to 160.8
-Top's arrival at the eight partition      312.6 to 319.1    227.3 to 233.8
+Pin to flops, minimum                     225.9 to 227.0    157.0 to 157.9
+Pin to flops, mean                        248.6 to 249.7    173.1 to 174.0
+Pin to flops, maximum                     278.6 to 279.7    205.0 to 205.9
+Pin to SRAM clock pins                    208.5 to 234.5    140.2 to 173.0
+Top's arrival at the eight partition      312.6 to 319.1    227.4 to 233.7
 pins (block pin to partition pin)
 ========================================  ================  ================
 
 Each SRAM clock pin is clocked ahead of the registers that feed it, so that
-its 50 ps hold needs few buffers. The plan asks 30 to 40 ps. The lead on
-the mean of its feeding registers:
+its 50 ps hold needs few buffers. The plan asks 30 to 40 ps, which the
+victim macros meet at SS and the staging macros do not (``g_sram[1]`` has
+no lead at FF, and its hold is met by the partition's hold repair). The
+lead on the mean of its feeding registers:
 
 ============================================  ==========  ==========
 SRAM clock pin                                SS (ps)     FF (ps)
 ============================================  ==========  ==========
-``u_staging.g_sram[0]`` ``clk``               29.8        12.9
-``u_staging.g_sram[1]`` ``clk``               26.8        21.8
-``u_victim.g_rf[0]`` ``wclk``, ``rclk``       33.9, 38.9  26.1, 28.9
-``u_victim.g_rf[1]`` ``wclk``, ``rclk``       40.2, 44.5  31.4, 34.4
-``u_victim.g_rf[2]`` ``wclk``, ``rclk``       40.9, 42.9  31.5, 32.6
-``u_victim.g_rf[3]`` ``wclk``, ``rclk``       30.0, 35.7  27.7, 31.0
+``u_staging.g_sram[0]`` ``clk``               22.3        16.9
+``u_staging.g_sram[1]`` ``clk``               14.0        0.0
+``u_victim.g_rf[0]`` ``wclk``, ``rclk``       30.5, 31.2  23.1, 23.7
+``u_victim.g_rf[1]`` ``wclk``, ``rclk``       35.8, 36.8  28.4, 29.5
+``u_victim.g_rf[2]`` ``wclk``, ``rclk``       33.3, 34.7  26.7, 27.6
+``u_victim.g_rf[3]`` ``wclk``, ``rclk``       38.4, 39.8  31.4, 32.9
 ============================================  ==========  ==========
 
 The port budgets count from the mean clock arrival at the port registers,
@@ -486,11 +486,11 @@ outputs through any logic) against that mean, positive when later:
 =========================  ==========  ==========  ===========
 Group                      SS (ps)     FF (ps)     Registers
 =========================  ==========  ==========  ===========
-AXI                        -1.0        -0.7        1,260
-HBM                        +3.4        +2.3        1,247
-``mem_req_*``              -3.3        -2.5        357
-``chain_w_*``              +0.7        +0.6        263
-Test                       -2.3        -2.0        18
+AXI                        -1.0        -1.0        1,246
+HBM                        +3.3        +1.9        1,249
+``mem_req_*``              -0.7        -0.8        356
+``chain_w_*``              +1.9        +2.3        263
+Test                       -4.0        -3.3        18
 =========================  ==========  ==========  ===========
 
 The hand-off gives no group for the eastbound chain, whose ports cross the
@@ -506,17 +506,17 @@ report checks the tree against budgets derived from the library
 ==========================================  ==========  ===========  ===========
 Budget                                      Limit       SS           FF
 ==========================================  ==========  ===========  ===========
-Block pin to every partition pin            310 ps      319.1 ps     233.8 ps
+Block pin to every partition pin            310 ps      319.1 ps     233.7 ps
 Spread of the partition pins                20 ps       6.5 ps       6.4 ps
-Partition pin to its latest sink            245 ps      265.5 ps     188.5 ps
-Skew within a partition                     60 ps       54.6 ps      44.6 ps
-Top's flops against the partitions' mean    20 ps       3.2 ps       13.8 ps
+Partition pin to its latest sink            245 ps      279.7 ps     205.9 ps
+Skew within a partition                     60 ps       70.1 ps      64.9 ps
+Top's flops against the partitions' mean    20 ps       5.4 ps       15.7 ps
 ==========================================  ==========  ===========  ===========
 
-At SS the trunk is up to 9 ps and the partition's tree 20 ps over its
-budget, and their sum meets the insertion target
-(``runs/trunk_lane.rst``). The top's flops (542.8 to 584.1 ps at SS)
-stand 3.2 ps before the partitions' mean at SS and 13.8 ps before it at
+At SS the trunk is up to 9 ps and the partition's tree 35 ps over its
+budget, and their sum misses the insertion target by 3.8 ps
+(``runs/release.rst``). The top's flops (546.1 to 573.5 ps at SS)
+stand 5.4 ps before the partitions' mean at SS and 15.7 ps before it at
 FF, since their delay chains of BUFx2 cells lose more delay from SS to FF
 than the partitions' trees do. The partition's AXI inputs carry their
 -10 ps minimum for that reason.
@@ -530,18 +530,17 @@ copy and every loaded net annotated (``build/handoff/flat/timing_*.log``):
 ==================  =================  =================
 Mode and corner     Setup              Hold
 ==================  =================  =================
-``func``, SS        +1.3 ps            +38.8 ps
-``func``, FF        +149.6 ps          +11.3 ps
-``shift``, SS       +19.1 ps           +25.9 ps
-``shift``, FF       +722.0 ps          +8.8 ps
+``func``, SS        +11.7 ps           +36.6 ps
+``func``, FF        +146.4 ps          +9.7 ps
+``shift``, SS       +157.0 ps          +26.2 ps
+``shift``, FF       +829.1 ps          +9.1 ps
 ==================  =================  =================
 
 Setup and hold pass at both corners in both modes. The closest setup
-paths at SS are AXI inputs into ``u_ch4`` (+1.3 ps). Release 1.3's timing
-ECO of the top moved the hold buffers of the top on every flat path within
-5 ps of its limit, the far-memory inputs into ``u_rsp_station7`` and AXI
-inputs into ``u_ch5``, ``u_ch0`` and ``u_ch1`` among them, to the SLVT
-threshold (``runs/eco_pair_off.rst``). The top's own timing reads those
+paths at SS are AXI inputs into ``u_ch5`` (+11.7 ps). The top's ECO stage
+ends by moving its regular-threshold cells on every path within 25 ps of
+its setup limit to the SLVT threshold where hold allows
+(``runs/layout_repairs.rst``). The top's own timing reads the AXI
 outputs 52 to 56 ps kinder than the flat run, because the register that
 its budgets count from is clocked later than the flat mean, so both ECO
 stages aim the AXI outputs inside their budgets

@@ -44,10 +44,10 @@ placed count to about 32,000, above the requirements' estimate of 24,000.
 The first synthesis sets the figure, and ``runs/synthesis.rst`` records it.
 It gives 54,300 cells, mostly in the staging and victim address tables and
 the wide port and queue registers, so the partition's planned size is the
-synthesized one: about 55,000 cells at synthesis (54,913 in sign-off's size
-check, with the 575 chain feedthrough buffers; the synthesis log's 54,919
-counts the six macros too), of them about 17,400 registers, and about 68,000 once
-placed, with its tree, repairs and port buffers. The outline below is sized
+synthesized one: about 55,000 cells at synthesis (55,290 in sign-off's size
+check of release 1.4, with the 575 chain feedthrough buffers), of them
+about 17,500 registers, and about 69,500 once placed, with its tree,
+repairs and port buffers. The outline below is sized
 from it. ``COMPRESS_BYTES`` stays at 32: at 16 the compressor
 is about 1,200 cells smaller, which leaves the partition far above 24,000,
 while the write rate would fall to at most 250 lines per 1,000 cycles
@@ -360,11 +360,13 @@ keeps to M2 to M5, off the lane. In the partition, the ECO stage delays
 any macro whose clock came more than about 40 ps before the flops' mean
 once routed, with a buffer before its clock buffer.
 
-In the flat run of the release build at SS the trunk reaches the
+In the flat run of release 1.4's build at SS the trunk reaches the
 partition pins in 312.6 to 319.1 ps and the partition's tree its latest
-flop in 265.4 ps, so insertion is 584.5 ps against the target of 595, and
-the partition's sinks spread over 54.7 ps. The trunk and the tree are each
-still over their own budget, by up to 9 and 20 ps. ``runs/clock_levels.rst`` gives the levels
+flop in 279.7 ps, so insertion is 598.8 ps against the target of 595, and
+the partition's sinks spread over 70.1 ps. The trunk and the tree are each
+over their own budget, by up to 9 and 35 ps; the repaired partition's tree
+has a fourth level over part of it, and its latest flop came 14 ps later
+than release 1.3's. ``runs/clock_levels.rst`` gives the levels
 of the earlier layout, and ``runs/trunk_lane.rst`` the lane and the
 partition's macro clocks.
 
@@ -457,14 +459,15 @@ The far-memory port runs at half its width. Scan has no compression, so a
 chain is about 18,200 flops long. The partition is planned above the
 requirements' cell estimate, as explained under the channel partition.
 
-Pairing switch (release 1.3)
-----------------------------
+Pairing switch
+--------------
 
-Release 1.3 adds CTRL bit 2, ``pair_off``, with which a placement never
-keeps a partner line (``doc/interface.rst``). It is built as a functional
-ECO on release 1.2's databases, which stay as they were: the RTL and
-testbench changes are patches in ``eco/pair_off/``, and the layout change
-is a script on the final partition.
+CTRL bit 2, ``pair_off``, stops a placement from keeping a partner line
+(``doc/interface.rst``). Release 1.3 added it as a functional ECO on
+release 1.2's databases, with the RTL and testbench changes as patches in
+``eco/pair_off/`` and the layout change as a script on the final
+partition; release 1.4 has it in the RTL and lays it out with the rest.
+The paragraphs below describe the ECO as it ran at commit d34dd6a.
 
 The change lies inside the partition and adds no port: one ring-domain
 register for the bit and its read-back, one more bit of the ring side's

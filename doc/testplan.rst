@@ -125,12 +125,9 @@ Requirements and the runs that cover them
 
 Bench runs are named by their ``+test=`` argument, sign-off checks as in
 ``signoff help checks``, and ``make`` targets as in the ``Makefile``. The
-bench, coverage and mutants results come from sign-off's checks on the RTL
-as it now stands, with the partition bench of commit 59916a5
-(``build/signoff/tb_channel``) and the top bench of commit 92994d5
-(``build/signoff/tb_top``). The layout results come from the whole sign-off
-run of each level in the release build, one ``make signoff`` from a clean
-clone of bcd8660 (``runs/release.rst``; ``build/signoff/dcc_channel`` and
+results come from the whole sign-off run of each level in release 1.4's
+build, one ``make signoff`` from a clean clone of b37089d
+(``runs/release.rst``; ``build/signoff/dcc_channel`` and
 ``build/signoff/dcc_top``), and from the project's own checks in the same
 run. Both whole runs pass every check that applies (SIGNOFF PASS). Every
 miss that a run has found stands in ``signoff/pending`` with its figure.
@@ -152,16 +149,16 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
        activity for power
      - ``workload``
      - ``workload`` (minimum over the channels)
-     - Pass at both levels: 480.9 hit blocks and 322.5 written lines per
-       1,000 cycles at the partition, 481.9 and 321.2 at the top.
+     - Pass at both levels: 480.9 hit blocks and 422.5 written lines per
+       1,000 cycles at the partition, 481.9 and 413.2 at the top.
    * - Hits within 8 cycles without contention
      - ``latency`` (every encoding in both slots)
      - ``latency`` (maximum over the channels)
      - Pass at both levels: 6 cycles.
    * - Each reset alone in mid-traffic, with an access in the first cycle
        after it
-     - ``core_reset``, ``ring_reset``, ``ring``
-     - ``core_reset``, ``ring_reset``
+     - ``core_reset``, ``ring_reset``, ``ring``, ``status_in_reset``
+     - ``core_reset``, ``ring_reset``, ``status_in_reset``
      - Pass at both levels.
    * - Each reset at its minimum length, alone and together, from a random
        start state
@@ -187,13 +184,13 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - sign-off ``coverage``, ``mutants``
      - sign-off ``coverage``, ``mutants``
      - Pass at both levels: 100% of lines and branches, mutants 29 of 30
-       and 18 of 20 at the partition, 29 of 30 and 20 of 20 at the top
+       and 19 of 20 at the partition, 29 of 30 and 19 of 20 at the top
        (``runs/mutants.rst``).
    * - Scan shift through every chain
      - ``make scan-shift-channel``
      - ``make scan-shift-top``
-     - Pass on the final netlists of the release build: nine chains each, 21,407 bits
-       checked at the partition and 181,325 at the top, none mismatched.
+     - Pass on the final netlists of the release build: nine chains each, 21,449 bits
+       checked at the partition and 181,661 at the top, none mismatched.
    * - Four-state reset simulation, no control output unknown after reset
      - ``make reset-x-channel``
      - ``make reset-x-top``
@@ -215,19 +212,20 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - sign-off ``slack``, ``corners``, ``parasitics``
      - sign-off ``slack``, ``corners``, ``parasitics``
      - Pass at both levels in every mode and corner: the partition by
-       +33.3 ps of setup at SS and +10.2 ps of hold at FF, the top by +0.1
-       ps and +8.8 ps, after the ECO stage of each level.
+       +21.9 ps of setup at SS and +9.6 ps of hold at FF, the top by +12.3
+       ps and +1.8 ps, after the ECO stage of each level.
    * - Flat timing across the hierarchy
      - not applicable
      - ``make own-flat_timing``
-     - Pass at both corners in both modes: setup +0.5 ps at SS and hold
-       +11.3 ps at FF in ``func`` (``runs/trunk_lane.rst``).
+     - Pass at both corners in both modes: setup +11.7 ps at SS and hold
+       +9.7 ps at FF in ``func`` (``runs/release.rst``).
    * - Port budgets, skew at port registers, flat skew and insertion delay
      - sign-off ``clocks``
      - sign-off ``clocks``, ``make own-flat_clock``
-     - Pass at both levels (``clocks``) and in ``flat_clock``: insertion
-       584.5 ps at SS and 422.2 ps at FF against 595, skew 62.2 ps at SS and
-       51.9 ps at FF against 100 (``runs/trunk_lane.rst``).
+     - Pass at both levels (``clocks``). ``flat_clock`` misses at SS:
+       insertion 598.8 ps against 595 (439.6 ps at FF), listed in
+       ``signoff/pending``; skew 77.6 ps at SS and 72.0 ps at FF against 100
+       (``runs/release.rst``).
    * - Slew, capacitance and fanout
      - sign-off ``electrical``
      - sign-off ``electrical``
@@ -240,9 +238,9 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - the same
      - Pass at both levels in ``placement``, ``routing``, ``grid`` and
        ``ir``. The kit has no antenna rules, so ``antenna`` does not apply.
-       The worst static drops are 0.75% (VDD) and 0.67% (VSS) at the
-       partition and 1.26% and 1.02% at the top. ``make own-ir_drop_sum``
-       passes: 2.01% on VDD and 1.69% on VSS for both levels together.
+       The worst static drops are 0.67% (VDD) and 0.72% (VSS) at the
+       partition and 1.26% and 1.06% at the top. ``make own-ir_drop_sum``
+       passes: 1.93% on VDD and 1.78% on VSS for both levels together.
    * - DRC and LVS
      - sign-off ``drc``, ``lvs``
      - sign-off ``drc``, ``lvs``
@@ -252,9 +250,11 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
    * - Hold buffers, SLVT share and utilization
      - ``make own-cell_shares``
      - ``make own-cell_shares``
-     - Pass on the final layouts of the release build: hold buffers 1.81%
-       and SLVT cells 11.67% of the flat cell area, and the partition's utilization
-       54.9% on its floorplan (61.1% routed, reported only).
+     - Hold buffers 2.28% and SLVT cells 11.50% of the flat cell area pass
+       on the final layouts of the release build. The partition's
+       utilization misses: 55.1% on its floorplan against 54% (the check
+       allows 53 to 55%; 61.7% routed, reported only), listed in
+       ``signoff/pending``.
    * - Floorplan and scan targets (keep-outs, pin sides, macro orientation,
        chains, layers)
      - ``make check-floorplan``
@@ -329,17 +329,16 @@ The checks of the switch go into the tests below.
      - ``latency``
      - 6 cycles at both levels.
 
-
-The workload has its phases with the switch off and two more with it on. Far memory answers every cycle in those two
-phases.
+The workload has its phases with the switch off and two more with it on.
+Far memory answers every cycle in those two phases.
 
 ==========================================  ==========  ==========================
 Figure (lines or blocks per 1,000 cycles)   Partition   Top (slowest channel)
 ==========================================  ==========  ==========================
 ``hit_blocks_per_kcycle``                   480.9       481.9
-``write_lines_per_kcycle``                  322.5       321.2
-``paired_write_lines_per_kcycle``           266.5       145.5
-``alternating_write_lines_per_kcycle``      24.1        22.2
+``write_lines_per_kcycle``                  422.5       413.2
+``paired_write_lines_per_kcycle``           290         146.8
+``alternating_write_lines_per_kcycle``      25          21.4
 ==========================================  ==========  ==========================
 
 The paired phase at the top is held by the eastbound chain at one beat a
@@ -416,26 +415,15 @@ checked at the pins, where a placement's read and a lookup's look alike.
 Results
 -------
 
-The top bench's twelve runs pass on the RTL with the transport chains
-through the partitions (commit 92994d5), in 19 seconds together, and reach
-every line and branch of the RTL. The mutants check catches 29 of 30 mutants
-over all modules and 20 of 20 in control logic, against bars of 26 and 14.
-The mutant on the stale flag of one staging entry in ``u_ch4`` survived
-until the ``miss`` run sent stale fills through the last staging entries,
-with writes held from placement in the rest. The one survivor inverts bit 7
-of the auxiliary field of a placement's tracker entry in ``u_ch1``. A
-placement reads only bits 5 to 0 of that field, so no test at the ports can
-catch it.
-
-The partition bench's twelve runs pass as well, in 8 seconds together, and
-reach every line and branch. Its mutants check catches 29 of 30 and 18 of
-20. The three survivors only change timing or hold a valid that is already
-held, and ``runs/mutants.rst`` explains each. The bench has changed since
-that run (1657254) only in its port check, which now lets the sweep's last
-block wait in the link's output register. Both whole sign-off runs of
-the release build ran the current benches, and every bench run passed there
-with the same figures. The partition's whole run also repeats the coverage and the
-mutants result.
+The top bench's twelve runs pass in release 1.4's whole sign-off run, in
+about 21 seconds together, and reach every line and branch of the RTL. The
+mutants check catches 29 of 30 mutants over all modules and 19 of 20 in
+control logic, against bars of 26 and 14. The partition bench's twelve runs
+pass as well, in about 8 seconds together, and reach every line and branch;
+its mutants check catches 29 of 30 and 19 of 20. The survivors change only
+the cycle in which something happens, or a field bit that nothing reads,
+and ``runs/mutants.rst`` explains each. The white-box run, its wrong twin
+and the width bench ran in a dry run of CI on the same commit's benches.
 
 Checks that the top bench makes were each seen to fail once on a bad input,
 in a run that was not kept.
