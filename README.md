@@ -10,18 +10,18 @@ writebacks to one 512-bit far-memory port, and hosts the configuration ring.
 
 ![The routed block: eight partitions with the chains through them, the stations in the channels between them, the keep-out gap, and the clock trunk along the north channel with its drops into each channel](runs/dcc_top_small.png)
 
-The block is signed off as release 1.4, built from the RTL with the pairing
-switch (CTRL bit 2, `pair_off`) and three repairs: a sweep asked for on a
-running channel no longer cuts a placement's block write, writes are placed
-at the compressor's rate, and STATUS reads the core reset's state. One
+Release 1.4 is built from the RTL with the pairing switch (CTRL bit 2,
+`pair_off`) and three repairs: a sweep asked for on a running channel no
+longer cuts a placement's block write, writes are placed at the
+compressor's rate, and STATUS reads the core reset's state. One
 `make signoff` from a clean clone of commit b37089d builds both levels and
 ends SIGNOFF PASS at both (partition setup +21.9 ps at SS and hold +9.6 ps
 at FF, top +12.3 ps and +1.8 ps, no DRC marker, no slew over its limit;
 `runs/signoff.csv`). Two of the project's own checks miss, so the block is
 not signed off: insertion from the block clock pin is 598.8 ps at SS
 against 595, and the partition's utilization is 55.1% against 54%. Flat
-timing, skew, the cell shares, the IR sum, the floorplan checks and the
-scan and four-state simulations pass. Both misses, and CI's placed-timing
+timing, skew, the hold-buffer and SLVT shares, the IR sum, the floorplan
+checks and the scan and four-state simulations pass. Both misses, and CI's placed-timing
 gate on the partition (below), stand in `signoff/pending`.
 Figures that rest on the macros' typical-only views are estimates.
 
