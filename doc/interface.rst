@@ -406,7 +406,7 @@ cycles after beat 0 of its block is transferred on ``hbm_rx`` (the hit
 latency), counted from that edge to the edge at which the first R beat is
 transferred with ``axi_rready`` held at 1. Hits run at the link's full rate,
 one block every two cycles. With ``pair_off`` 0 and single-line writes to
-distinct blocks, writes are placed at the compressor's rate: one line every
+distinct empty blocks, writes are placed at the compressor's rate: one line every
 ``64 / COMPRESS_BYTES`` cycles, and one every two cycles at 64, where the
 link sets the rate. That rate holds with a controller that is always ready
 and returns beat 0 in the cycle after each read command, and with the
@@ -728,6 +728,10 @@ ring_rst_n     4 ``ring_clk`` cycles     Returns the ring-side registers to thei
                                          node. The core's copy is kept until the
                                          next ring write, so traffic goes on.
 =============  ========================  =============================================
+
+When a core reset ends during a ring reset, the core's new copy may hold the
+settings from before the ring reset instead of their reset values, and is
+kept until the next write of a core setting.
 
 While a domain's reset is asserted, and until its synchronized reset ends, no
 port of that domain accepts a transfer: ``axi_awready``, ``axi_wready``,
