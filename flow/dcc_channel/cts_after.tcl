@@ -60,10 +60,16 @@ puts "Ungated tree nets: [llength $candidates]"
 # net whose arrival brings the pins nearest 35 ps before the flops' mean.
 # Clocked that much early, the macro inputs' hold window closes before
 # the launching flops switch, so they need about one hold buffer each.
-# A far driver's wire counts at 0.3 ps a micron and the buffer at 20 ps at
-# first; further rounds correct each macro's aim by what was measured.
+# A far driver's wire counts at 0.3 ps a micron and each buffer at 20 ps
+# at first; further rounds correct each macro's aim by what was measured.
 set lead 35.0
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+
+# Tap the tree net through a feed buffer beside its driver, which drives
+# the long wire to the macro. Hung on the net directly, up to 110 um of
+# macro wire on one upper net slowed every branch behind it, and those
+# flops came 20 to 30 ps after the rest of the partition.
+set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set macros {}
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name
@@ -84,29 +90,36 @@ foreach {inst_name pins} $macros {
     foreach pin $pins {
         [$inst findITerm $pin] connect $net
     }
-    dict set buffers $inst_name [list $buffer $x $y [expr {$flop_mean - $lead}]]
+    set feed [odb::dbInst_create $block $feed_master macro_clock_feed_$index]
+    $feed setPlacementStatus PLACED
+    set feed_net [odb::dbNet_create $block macro_clock_feed_$index]
+    [$feed findITerm Y] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
+    dict set buffers $inst_name [list $feed $x $y [expr {$flop_mean - $lead}]]
     incr index
 }
 global_connect
 
-proc hang_buffer {buffer x y aim candidates dbu} {
+proc hang_buffer {feed x y aim candidates dbu} {
     set best ""
     set best_cost 1e9
     foreach candidate $candidates {
         lassign $candidate net arrival cx cy
         set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-        set cost [expr {abs($arrival + 0.3 * $distance + 20.0 - $aim)}]
+        set cost [expr {abs($arrival + 0.3 * $distance + 40.0 - $aim)}]
         if {$cost < $best_cost} {
             set best_cost $cost
-            set best $net
+            set best $candidate
         }
     }
-    set input [$buffer findITerm A]
+    lassign $best net arrival cx cy
+    set input [$feed findITerm A]
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
-    $input connect $best
-    return [$best getName]
+    $input connect $net
+    $feed setLocation $cx $cy
+    return [$net getName]
 }
 
 # Keep, for each macro, the feed that came nearest the aim in five rounds
@@ -130,9 +143,16 @@ for {set round 1} {$round <= 5} {incr round} {
     }
 }
 dict for {inst_name entry} $buffers {
-    set input [[lindex $entry 0] findITerm A]
+    set feed [lindex $entry 0]
+    set input [$feed findITerm A]
     $input disconnect
-    $input connect [$block findNet [lindex [dict get $best $inst_name] 1]]
+    set net [$block findNet [lindex [dict get $best $inst_name] 1]]
+    $input connect $net
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $feed setLocation {*}[[$iterm getInst] getLocation]
+        }
+    }
 }
 estimate_parasitics -placement
 dict for {inst_name entry} $buffers {
