@@ -21,13 +21,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 # has no scan twin, and scan and clock gate cells are placed by script only.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Floorplan. The synthesized area (13,043 um2 with the macros) plus the
-# scan flops' growth (about 1,250 um2) at 54% utilization needs 26,500 um2.
-# The width is chosen so that eight partitions in a row, with the top's
-# channels and gap, make a 3:1 block: 94.608 um (657 tracks of 0.144 um) by
-# 1,038 rows of 0.27 um.
-export DIE_AREA = 0 0 94.608 280.26
-export CORE_AREA = 0 0 94.608 280.26
+# Floorplan. The width is chosen so that eight partitions in a row, with
+# the top's channels and gap, make a block of about 3:1: 94.608 um (657
+# tracks of 0.144 um). The height gives 54% utilization: the floorplan's
+# cells, scan flops, taps and macros take 14,621 um2, which needs 27,076
+# um2, so 1,060 rows of 0.27 um.
+export DIE_AREA = 0 0 94.608 286.2
+export CORE_AREA = 0 0 94.608 286.2
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
