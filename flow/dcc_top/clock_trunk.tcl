@@ -99,10 +99,14 @@ foreach iterm $sinks {
 set ::trunk_nets {}
 set ::trunk_insts {}
 
-# Entry, climb and run east to the root
+# Entry, climb and run east to the root. The climb takes no repeater up
+# to 160 um, which keeps its far slew within 56 ps at SS (50.3 ps at 150
+# um and 62.3 ps at 175 um on double-width M7, scripts/clock_wire_delay.tcl),
+# since a repeater there adds a stage's delay to every sink.
 set net [trunk_buffer entry $west_x $entry_y $port_net]
-set net [trunk_run corner [list $west_x $entry_y] [list $west_x $trunk_y] \
-    [repeaters [expr {$trunk_y - $entry_y}]] $net]
+set climb [expr {$trunk_y - $entry_y}]
+set climb_repeaters [expr {$climb <= 160.0 ? 0 : [repeaters $climb]}]
+set net [trunk_run corner [list $west_x $entry_y] [list $west_x $trunk_y] $climb_repeaters $net]
 set net [trunk_run root [list $west_x $trunk_y] [list $root_x $trunk_y] \
     [repeaters [expr {$root_x - $west_x}]] $net]
 
