@@ -40,10 +40,11 @@ if {[info exists ::env(ECO_START)]} {
 
 # Constrain as the flow does after the tree, with scan_en free so that the
 # shift paths keep their hold repair. A second session reads the shift
-# mode's file and repairs hold alone, since test_mode, held at 0 in the
-# flow's constraints, opens paths of its own in shift.
+# mode's file and repairs hold and setup alone, since test_mode, held at 0
+# in the flow's constraints, opens paths of its own in shift, and the
+# chain tails' wires back to the scan outputs are timed in shift only.
 set ::clock_tree_built 1
-set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
+set second_mode [expr {[info exists ::env(ECO_SECOND_MODE)] && $::env(ECO_SECOND_MODE)}]
 foreach sdc $::env(ECO_SDC) {
     read_sdc $sdc
 }
@@ -79,7 +80,7 @@ global_route -start_incremental
 # macros on placement estimates, and once routed one victim macro came
 # 45 ps before the mean, which widened the partition's clock window past
 # 60 ps.
-if {!$hold_only && [info exists ::env(ECO_MACRO_LEAD)]} {
+if {!$second_mode && [info exists ::env(ECO_MACRO_LEAD)]} {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -119,7 +120,7 @@ if {!$hold_only && [info exists ::env(ECO_MACRO_LEAD)]} {
 # Drive each output port from beside its pin. A timing view folds the
 # wire inside the partition into the pin's capacitance, so a port driven
 # from far inside reads a slew at the top that the partition never sees.
-if {!$hold_only && [info exists ::env(ECO_PORT_REACH)]} {
+if {!$second_mode && [info exists ::env(ECO_PORT_REACH)]} {
     set reach [expr {$::env(ECO_PORT_REACH) * [$block getDbUnitsPerMicron]}]
     set port_drivers 0
     foreach bterm [$block getBTerms] {
@@ -161,13 +162,11 @@ if {!$hold_only && [info exists ::env(ECO_PORT_REACH)]} {
 # little setup to spare, so hold misses of a few ps are left to the flow's
 # constraints there, which read them up to 3 ps worse than sign-off's mode
 # files do.
-if {!$hold_only} {
+if {!$second_mode} {
     repair_design -slew_margin 5
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
-if {!$hold_only} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
-}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 
 # Legalize only the new and resized cells
 set moved {}
