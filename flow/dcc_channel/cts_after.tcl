@@ -92,7 +92,7 @@ foreach {inst_name pins} $macros {
     }
     set feed [odb::dbInst_create $block $feed_master macro_clock_feed_$index]
     $feed setPlacementStatus PLACED
-    set feed_net [odb::dbNet_create $block macro_clock_feed_$index]
+    set feed_net [odb::dbNet_create $block macro_clock_feed_${index}_net]
     [$feed findITerm Y] connect $feed_net
     [$buffer findITerm A] connect $feed_net
     dict set buffers $inst_name [list $feed $x $y [expr {$flop_mean - $lead}]]
