@@ -10,10 +10,12 @@ import sys
 # the spacing on M3, and two tracks on M5, since the router found no access
 # to lone M5 pins in windows of the layer's spacing or of its corner
 # spacing. The chain pins on the west and east edges stand on M6, three
-# tracks apart, with the spacing that M6 asks from a wide shape (0.072 um)
-# and a little more on each side.
+# tracks apart, each with the spacing that M6 asks from a wide shape
+# (0.072 um) on either side, which leaves a 16 nm strip of blockage between
+# neighbouring windows. With 0.08 um the windows met, and the router laid a
+# via in the gap between two pins onto the partition's own wire there.
 DEPTH = 0.3
-SPACING = {"M3": 0.018, "M5": 0.096, "M6": 0.08}
+SPACING = {"M3": 0.018, "M5": 0.096, "M6": 0.072}
 
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
