@@ -95,8 +95,15 @@ if {[info exists ::env(FASTER_KEEP)]} {
     set kept {}
     foreach row $named {
         lassign $row cell endpoints
-        # Every path through the cell counts, not only the slow ones
+        # Every path through the cell counts, not only the slow ones. A cell
+        # that this mode's case analysis takes off every path has no hold to
+        # keep in it.
         set path [lindex [find_timing_paths -path_delay min -through [get_pins $cell/Y]] 0]
+        if {$path eq ""} {
+            lappend kept [list $cell $endpoints]
+            puts "Faster paths: $cell on no timed path in $mode at $tag, kept"
+            continue
+        }
         set least [get_property $path slack]
         if {$least >= $keep} {
             lappend kept [list $cell $endpoints]
