@@ -18,10 +18,10 @@ set_output_delay {*}$core_ports -max [expr {$fm_budget + 20}] $fm_out
 # Their hold counts from the register nearest the mean clock arrival, which
 # this session, with both corners loaded, chose 48 ps earlier at FF than
 # sign-off's session of the fast corner alone, so sign-off reads their hold
-# 36 ps or more worse than the ECO. The ECO pads them for 46 ps more. In
+# 36 ps or more worse than the ECO. The ECO pads them for 52 ps more. In
 # shift, where the ECO's session reads them 12 ps or more kinder than
 # sign-off (fm_rsp_valid), it pads them for 20 ps. A hold buffer there
 # costs about four times at SS what it gives at FF, so the padding is kept
 # to what sign-off needs.
-set fm_hold_pad [expr {$dcc_mode eq "shift" ? 20 : 46}]
+set fm_hold_pad [expr {$dcc_mode eq "shift" ? 20 : 52}]
 set_input_delay {*}$core_ports -min [expr {-$fm_hold_pad}] $fm_in
