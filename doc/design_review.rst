@@ -406,3 +406,59 @@ tried.
      - Minor
      - The test reads STATUS after the allowed lag.
      - ``+test=sweep_in_traffic``.
+
+Release 1.5 layout
+------------------
+
+The taller partition outline, the SRAM clock feeds and the one-stage climb
+of the west channel were read against the requirements and the plan in the
+same way, with the clock and area figures worked from the plan's tables.
+The block outline (912.8 x 310.0 um, 2.9:1), the channel widths, the
+keep-out's clearance below the lowest chain pin and the pin sites held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The taller partition lengthens the tree's run from the pin to the
+       middle by 3 um and the climb by 3 um, about 2 to 4 ps by the plan's
+       tables, on an insertion that already read 598.8 ps against 595.
+     - Minor
+     - The SRAM feeds take the macros' wire off the tree nets, which
+       brings the partition's latest flop 16 ps earlier, and the climb
+       stays one stage. The budget table gives the longer run.
+     - ``make signoff``, ``flat_clock``.
+   * - L2
+     - The feed buffer adds a stage to each SRAM's clock path, so at the
+       same tree net the SRAM pins lose 7 ps or more of their lead, and
+       one net higher they lead by 48 to 66 ps, past the 60 ps window.
+     - Minor
+     - None. The hook picks each macro's net by the arrival that it
+       measures, with the feed counted, and the ECO stage delays any
+       macro more than 50 ps early. The SRAM pins lead their flops by
+       17.3 to 40.6 ps in the flat run, and hold is met at both levels.
+     - ``make signoff``, ``flat_clock`` and sign-off ``slack``.
+   * - L3
+     - At 160 um the climb's far slew is estimated at 56 ps against the
+       plan's 60 ps, and the trunk as routed has run 9 to 11% slower than
+       the tables.
+     - Minor
+     - None. The climb's far end, at the input of ``clock_trunk_corner``,
+       reads 46.3 ps at SS with sign-off's parasitics.
+     - A flat session at SS on sign-off's parasitics (this figure);
+       sign-off ``electrical`` for the library limits.
+   * - L4
+     - 54.0% at the floorplan leaves no margin, and placed and routed
+       the partition is 58 to 62% full once the tree, repairs and port
+       buffers are added.
+     - Minor
+     - The plan states that the 54% is the floorplan's, as the outline is
+       sized. The own check reads the floorplan against 53 to 55%, and
+       the routed figure is reported beside it.
+     - ``make signoff``, ``cell_shares``.

@@ -9,17 +9,19 @@ clock it, bring it up and test it, and what the partition promises if you
 reuse it on its own. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the structure in ``doc/plan.rst``.
 
-The figures below come from the hand-off of release 1.4
-(``runs/release.rst``): one ``make signoff`` from a clean clone of commit
-b37089d, with the final databases of both levels, the parasitics from their
-sign-off extraction, and ``make handoff`` run on them. Each table names the
-hand-off file or the run that it comes from, and
-``runs/layout_repairs.rst``, ``runs/closure_axi_outputs.rst`` and
-``runs/trunk_lane.rst`` give the runs that led to these layouts. Where the
-hand-off has no figure, the text says that it was not measured. Both levels
-end SIGNOFF PASS and flat timing passes, but the flat clock report misses
-its insertion target by 3.8 ps at SS and the partition's utilization is
-55.1% against 54%, so the block is not signed off (``signoff/pending``).
+The figures below come from ``make handoff`` run in a scratch build on the
+layout of commit 5d299dc, the layout of the release build of that commit,
+with the parasitics of its sign-off extraction (``runs/release.rst``). Each
+table names the hand-off file or the run that it comes from, and
+``runs/clock_and_outline.rst``, ``runs/layout_repairs.rst``,
+``runs/closure_axi_outputs.rst`` and ``runs/trunk_lane.rst`` give the runs
+that led to these layouts. Where the hand-off has no figure, the text says
+that it was not measured. The block is not signed off. The release build's
+top failed LVS on one short at a partition edge, which this tree mends in
+the partition's abstract, and on this tree's top (a scratch build of
+ae2f17a) flat setup misses by 2.0 ps at SS on two far-memory outputs
+(``signoff/pending``), with flat hold +11.9 ps at FF and insertion 588.5 ps
+at SS.
 
 Hand-off views
 --------------
@@ -106,8 +108,8 @@ together. Each level's database and layout come from ``make final`` and
 Placement and pins
 ------------------
 
-The block is 912.816 x 304.02 um and routes up to M7. The partitions are
-94.608 x 280.26 um and route up to M6. They stand in one row at y 11.88 um,
+The block is 912.816 x 309.96 um and routes up to M7. The partitions are
+94.608 x 286.2 um and route up to M6. They stand in one row at y 11.88 um,
 106.56 um apart, with a channel of 11.952 um between neighbours, and each
 partition's stations stand in the channel east of it. Pin figures are from
 ``build/handoff/dcc_top.lef``:
@@ -120,18 +122,18 @@ North       ``axi0_*`` to ``axi7_*``, in channel order from west  M3, M5        
 South       ``hbm0_*`` to ``hbm7_*``, facing the HBM3 PHYs        M3, M5        5,056, x from 12.5 to
                                                                                 892.0 um
 East        ``fm_req_*`` and ``fm_rsp_*``, interleaved            M6, M4        564 and 522, y from 31.5
-                                                                                to 283.6 um
-West        ``core_clk`` at the middle                            M4            y 152.0 um
-West        ``ring_clk``, ``ring_in_*`` and ``ring_out_*``        M4, M6        y 154.0 um and 289.4 to
-                                                                                290.0 um
-West        Resets, ``scan_in``, ``scan_out``, ``scan_en`` and    M4, M6        y 14.0 to 150.0 um
+                                                                                to 289.3 um
+West        ``core_clk`` at the middle                            M4            y 155.0 um
+West        ``ring_clk``, ``ring_in_*`` and ``ring_out_*``        M4, M6        y 156.9 um and 295.4 to
+                                                                                296.0 um
+West        Resets, ``scan_in``, ``scan_out``, ``scan_en`` and    M4, M6        y 14.0 to 153.0 um
             ``test_mode``
 ==========  ====================================================  ============  ========================
 
 The far-memory pins continue the chains of ``u_ch7`` to the east edge. The
 830 pins on M6 stand one to a track at the heights of ``u_ch7``'s east-edge
 pins, three to a chain slot, and the other 256 ``fm_rsp_*`` pins are on M4
-between y 31.7 and 240.2 um.
+between y 31.7 and 244.2 um.
 
 The 40 x 30 um keep-out stands on the south edge, centred in the 60.336 um
 gap between ``u_ch5`` and ``u_ch6`` (x 649.528 to 689.528 um). It is closed
@@ -161,8 +163,8 @@ slots start at y 19.6 um and hold three M6 tracks 0.192 um apart: the
 eastbound bit, the westbound bit and, on the east edge, a ``mem_req_*``
 bit. Fills reach the partition on ``chain_w_in_*`` with
 ``chain_w_in_local`` set, and the partition has no ``mem_rsp_*`` ports.
-The scan pins take one slot per chain above the chains, from y 272.1 to
-278.6 um.
+The scan pins take one slot per chain above the chains, from y 278.0 to
+284.6 um.
 
 Power
 -----
@@ -179,22 +181,23 @@ macros to their M4 supply pins.
 
 The specification's 3% static IR drop is shared as 1.5% for the partition
 and 1.5% for the top, because their drops add. Your bumps and grid above
-M7 come on top of that. The hand-off carries no IR figure. The whole
-sign-off runs of both levels on these layouts (``build/signoff/dcc_channel``
-and ``build/signoff/dcc_top``) passed their static IR check with these worst
-drops:
+M7 come on top of that. The hand-off carries no IR figure. The sign-off
+runs of both levels in the release build of 5d299dc
+(``build/signoff/dcc_channel`` and ``build/signoff/dcc_top``) passed their
+static IR check with these worst drops:
 
 ========  ===============  ===========  ===========
 Rail      Partition        Top          Sum
 ========  ===============  ===========  ===========
-VDD       0.67%            1.26%        1.93%
-VSS       0.72%            1.06%        1.78%
+VDD       0.43%            1.17%        1.61%
+VSS       0.44%            1.03%        1.47%
 ========  ===============  ===========  ===========
 
 The sum adds the worst drop of each level, so it overstates the drop at
 any one cell, because the two worst points need not coincide.
-``make own-ir_drop_sum`` adds them from the runs' reports; in the release
-build it gives 1.930% on VDD and 1.783% on VSS.
+``make own-ir_drop_sum`` adds them from the runs' reports; the release
+build of 5d299dc was stopped before it, so the sums above were added by
+hand from the two runs' worst drops.
 
 For IR analysis each 64x256 macro takes 2.0 mW and each 128x64 macro
 1.2 mW. The block holds 16 and 32 of them.
@@ -224,14 +227,12 @@ report measures it
 ==============================================  ==============  ==============  ===============
 Figure                                          SS              FF              Target
 ==============================================  ==============  ==============  ===============
-Insertion, block pin to the latest sink         598.8 ps        439.6 ps        at most 595 ps
-Earliest sink                                   521.2 ps        367.6 ps
-Skew over 146,149 core flops and 80 SRAM pins   77.6 ps         72.0 ps         at most 100 ps
+Insertion, block pin to the latest sink         588.6 ps        423.4 ps        at most 595 ps
+Earliest sink                                   519.7 ps        371.7 ps
+Skew over 146,149 core flops and 80 SRAM pins   68.9 ps         51.7 ps         at most 100 ps
 ==============================================  ==============  ==============  ===============
 
-Insertion misses its target at SS by 3.8 ps, and the block is not signed
-off on it (``signoff/pending``); plan your tree for the 598.8 ps that it
-takes. Every crossing
+Plan your tree for the 588.6 ps that the block takes at SS. Every crossing
 between the clocks goes through a synchronizer or a four-phase handshake,
 and each level bounds it to 943 ps with ``set_max_delay
 -ignore_clock_latency``. Your tree needs no relation between the two
@@ -417,24 +418,24 @@ Worst over the eight copies, from ``build/handoff/port_budgets.txt``:
 =========================  ======  ========  ==========  ===========  ===============================
 Group                      Side    Budget    Implied     Headroom     Worst pin
 =========================  ======  ========  ==========  ===========  ===============================
-AXI                        in      530       581.1       -51.1        ``u_ch2/axi_wdata[212]``
-AXI                        out     530       554.2       -24.2        ``u_ch1/axi_rdata[251]``
-HBM                        in      440       545.7       -105.7       ``u_ch5/hbm_rx_data[243]``
-HBM                        out     440       485.8       -45.8        ``u_ch1/hbm_tx_write_index[22]``
-``mem_req_*``              in      471.5     1,777.0     -1,305.5     ``u_ch7/mem_req_ready``
-``mem_req_*``              out     471.5     441.5       30.0         ``u_ch7/mem_req_last``
-``chain_e_*``              in      300       1,757.7     -1,457.7     ``u_ch7/chain_e_out_ready``
-``chain_e_*``              out     300       506.9       -206.9       ``u_ch3/chain_e_out_valid``
-``chain_w_*``              in      300       310.9       -10.9        ``u_ch7/chain_w_in_data[4]``
-``chain_w_*``              out     300       526.1       -226.1       ``u_ch6/chain_w_out_valid``
+AXI                        in      530       586.1       -56.1        ``u_ch2/axi_wdata[126]``
+AXI                        out     530       569.1       -39.1        ``u_ch1/axi_rdata[115]``
+HBM                        in      440       564.2       -124.2       ``u_ch5/hbm_rx_data[275]``
+HBM                        out     440       484.7       -44.7        ``u_ch1/hbm_tx_data[275]``
+``mem_req_*``              in      471.5     1,674.9     -1,203.4     ``u_ch7/mem_req_ready``
+``mem_req_*``              out     471.5     365.5       106.0        ``u_ch5/mem_req_last``
+``chain_e_*``              in      300       1,631.1     -1,331.1     ``u_ch7/chain_e_out_ready``
+``chain_e_*``              out     300       492.1       -192.1       ``u_ch7/chain_e_out_valid``
+``chain_w_*``              in      300       337.5       -37.5        ``u_ch7/chain_w_in_data[3]``
+``chain_w_*``              out     300       510.1       -210.1       ``u_ch6/chain_w_out_valid``
 =========================  ======  ========  ==========  ===========  ===============================
 
 Only the ``mem_req_*`` outputs stay within their budget on this measure,
 while the top's sign-off, which times the same paths through the
 partition's views, passes at every corner. The measure joins two readings
 of the boundary: the top's view session places the partition pins about
-11 ps earlier than the flat report (301.2 to 307.7 ps against 312.6 to
-319.1 ps), and the arrival at a pin is set against the copy's mean flop
+11 ps earlier than the flat report (299.3 to 307.8 ps against 310.3 to
+318.8 ps), and the arrival at a pin is set against the copy's mean flop
 arrival, not against the registers that capture it. Its excesses have not
 been traced path by path, so they are not known to be failing paths; the
 two ready inputs of ``u_ch7``, which arrive more than a period after the
@@ -447,35 +448,35 @@ Clock-latency budget
 The partition's own tree takes its ``core_clk`` pin to every flop and SRAM
 clock pin. Its figures, from the flat clock report through
 ``build/handoff/clock_latency_budget.txt``, agree in all eight copies
-within 1.1 ps at SS and 0.9 ps at FF. The table gives the range over the
+within 1.1 ps at SS and 1.0 ps at FF. The table gives the range over the
 copies:
 
 ========================================  ================  ================
 Figure                                    SS (ps)           FF (ps)
 ========================================  ================  ================
-Pin to flops, minimum                     225.9 to 227.0    157.0 to 157.9
-Pin to flops, mean                        248.6 to 249.7    173.1 to 174.0
-Pin to flops, maximum                     278.6 to 279.7    205.0 to 205.9
-Pin to SRAM clock pins                    208.5 to 234.5    140.2 to 173.0
-Top's arrival at the eight partition      312.6 to 319.1    227.4 to 233.7
+Pin to flops, minimum                     234.8 to 235.9    161.1 to 162.1
+Pin to flops, mean                        250.1 to 251.2    174.2 to 175.1
+Pin to flops, maximum                     267.4 to 268.5    189.2 to 190.2
+Pin to SRAM clock pins                    209.4 to 233.9    146.1 to 161.1
+Top's arrival at the eight partition      310.3 to 318.8    225.6 to 233.2
 pins (block pin to partition pin)
 ========================================  ================  ================
 
 Each SRAM clock pin is clocked ahead of the registers that feed it, so that
 its 50 ps hold needs few buffers. The plan asks 30 to 40 ps, which the
-victim macros meet at SS and the staging macros do not (``g_sram[1]`` has
-no lead at FF, and its hold is met by the partition's hold repair). The
-lead on the mean of its feeding registers:
+staging macros and ``g_rf[2]`` meet at SS; ``g_rf[1]`` leads by up to 42
+ps and ``g_rf[0]`` and ``g_rf[3]`` by 17 to 20 ps, and the partition's hold
+repair meets their hold. The lead on the mean of its feeding registers:
 
 ============================================  ==========  ==========
 SRAM clock pin                                SS (ps)     FF (ps)
 ============================================  ==========  ==========
-``u_staging.g_sram[0]`` ``clk``               22.3        16.9
-``u_staging.g_sram[1]`` ``clk``               14.0        0.0
-``u_victim.g_rf[0]`` ``wclk``, ``rclk``       30.5, 31.2  23.1, 23.7
-``u_victim.g_rf[1]`` ``wclk``, ``rclk``       35.8, 36.8  28.4, 29.5
-``u_victim.g_rf[2]`` ``wclk``, ``rclk``       33.3, 34.7  26.7, 27.6
-``u_victim.g_rf[3]`` ``wclk``, ``rclk``       38.4, 39.8  31.4, 32.9
+``u_staging.g_sram[0]`` ``clk``               33.1        20.2
+``u_staging.g_sram[1]`` ``clk``               29.6        25.4
+``u_victim.g_rf[0]`` ``wclk``, ``rclk``       20.1, 18.1  15.9, 14.2
+``u_victim.g_rf[1]`` ``wclk``, ``rclk``       41.7, 40.1  28.0, 27.3
+``u_victim.g_rf[2]`` ``wclk``, ``rclk``       31.4, 28.9  29.7, 27.6
+``u_victim.g_rf[3]`` ``wclk``, ``rclk``       18.7, 17.4  18.1, 17.3
 ============================================  ==========  ==========
 
 The port budgets count from the mean clock arrival at the port registers,
@@ -486,11 +487,11 @@ outputs through any logic) against that mean, positive when later:
 =========================  ==========  ==========  ===========
 Group                      SS (ps)     FF (ps)     Registers
 =========================  ==========  ==========  ===========
-AXI                        -1.0        -1.0        1,246
-HBM                        +3.3        +1.9        1,249
-``mem_req_*``              -0.7        -0.8        356
-``chain_w_*``              +1.9        +2.3        263
-Test                       -4.0        -3.3        18
+AXI                        -2.0        -1.8        1,243
+HBM                        +1.9        +0.9        1,229
+``mem_req_*``              -0.5        -0.3        348
+``chain_w_*``              -0.5        -0.0        263
+Test                       -0.4        +0.3        18
 =========================  ==========  ==========  ===========
 
 The hand-off gives no group for the eastbound chain, whose ports cross the
@@ -498,25 +499,26 @@ partition through buffers and reach no register in it.
 
 The timing views publish the partition's latency, and the flow delays the
 top's own flops to the partition pin plus 260 ps
-(``CHANNEL_CLOCK_LATENCY`` in ``flow/dcc_top/config.mk``), the partition's
-extracted mean, so that they stand at the flat run's mean. The flat clock
+(``CHANNEL_CLOCK_LATENCY`` in ``flow/dcc_top/config.mk``), about the
+partition's extracted mean (250.9 ps), so that they stand near the flat
+run's mean. The flat clock
 report checks the tree against budgets derived from the library
 (``runs/clock_budget.rst``):
 
 ==========================================  ==========  ===========  ===========
 Budget                                      Limit       SS           FF
 ==========================================  ==========  ===========  ===========
-Block pin to every partition pin            310 ps      319.1 ps     233.7 ps
-Spread of the partition pins                20 ps       6.5 ps       6.4 ps
-Partition pin to its latest sink            245 ps      279.7 ps     205.9 ps
-Skew within a partition                     60 ps       70.1 ps      64.9 ps
-Top's flops against the partitions' mean    20 ps       5.4 ps       15.7 ps
+Block pin to every partition pin            310 ps      318.8 ps     233.2 ps
+Spread of the partition pins                20 ps       8.4 ps       7.6 ps
+Partition pin to its latest sink            245 ps      268.5 ps     190.2 ps
+Skew within a partition                     60 ps       58.0 ps      43.1 ps
+Top's flops against the partitions' mean    20 ps       5.2 ps       15.0 ps
 ==========================================  ==========  ===========  ===========
 
-At SS the trunk is up to 9 ps and the partition's tree 35 ps over its
-budget, and their sum misses the insertion target by 3.8 ps
-(``runs/release.rst``). The top's flops (546.1 to 573.5 ps at SS)
-stand 5.4 ps before the partitions' mean at SS and 15.7 ps before it at
+At SS the trunk is up to 9 ps and the partition's tree 24 ps over its
+budget, and insertion, set by the top's latest flop, is 6.4 ps inside its
+target (``runs/release.rst``). The top's flops (544.6 to 588.6 ps at SS)
+stand 5.2 ps before the partitions' mean at SS and 15.0 ps before it at
 FF, since their delay chains of BUFx2 cells lose more delay from SS to FF
 than the partitions' trees do. The partition's AXI inputs carry their
 -10 ps minimum for that reason.
@@ -530,14 +532,17 @@ copy and every loaded net annotated (``build/handoff/flat/timing_*.log``):
 ==================  =================  =================
 Mode and corner     Setup              Hold
 ==================  =================  =================
-``func``, SS        +11.7 ps           +36.6 ps
-``func``, FF        +146.4 ps          +9.7 ps
-``shift``, SS       +157.0 ps          +26.2 ps
-``shift``, FF       +829.1 ps          +9.1 ps
+``func``, SS        +0.5 ps            +26.7 ps
+``func``, FF        +148.8 ps          +10.6 ps
+``shift``, SS       +10.1 ps           +25.7 ps
+``shift``, FF       +787.8 ps          +10.0 ps
 ==================  =================  =================
 
 Setup and hold pass at both corners in both modes. The closest setup
-paths at SS are AXI inputs into ``u_ch5`` (+11.7 ps). The top's ECO stage
+paths at SS run from ``fm_rsp_valid`` into the copies of the far-memory
+port's clock gate (+0.5 to +14.6 ps), through two hold buffers that the
+same input's path in ``shift`` needs. The next, from +20.0 ps, are AXI
+and HBM inputs into the partitions and far-memory data inputs. The top's ECO stage
 ends by moving its regular-threshold cells on every path within 25 ps of
 its setup limit to the SLVT threshold where hold allows
 (``runs/layout_repairs.rst``). The top's own timing reads the AXI

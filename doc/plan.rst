@@ -179,12 +179,17 @@ utilization, with 4,236 um2 of macros, the partition core would be about
 ``runs/synthesis.rst``): 13,040 um2 with its macros, and about 1,250 um2 more
 once every flop is a scan flop, so 54% utilization needs about 26,500 um2.
 
-The partition's width w is chosen so that the block stays at 3:1. The block
-is 8w + 156 um wide (eight partitions, eight 12 um channels less one, and
-the 60 um gap) and h + 24 um tall, so 8w + 156 = 3(h + 24), and w h =
-26,500 um2 gives w = 94.6 um and h = 280 um. The outline is 94.608 x
-280.26 um: 657 tracks of 0.144 um (the common pitch of M3 and M5, so that
-the top's pins stay on the partition's tracks) by 1,038 rows of 0.27 um.
+The partition's width w is chosen so that the block stays near 3:1. The
+block is 8w + 156 um wide (eight partitions, eight 12 um channels less one,
+and the 60 um gap) and h + 24 um tall, so 8w + 156 = 3(h + 24), and w h =
+26,500 um2 gives w = 94.6 um and h = 280 um. The width is 94.608 um, 657
+tracks of 0.144 um (the common pitch of M3 and M5, so that the top's pins
+stay on the partition's tracks). The height is set by utilization: the
+netlist takes 14,621 um2 at the floorplan in cells with their scan flops,
+taps and macros, so 54% needs 27,076 um2, and the outline is 1,060 rows of
+0.27 um, 286.2 um tall (27,077 um2, 54.0%). Utilization is counted on
+that netlist, as the floorplan is sized; the clock tree, the repairs and
+the hold buffers add about 1,600 um2 by the end of routing.
 
 Data flows from south to north for reads and from north to south for
 writes. The two staging macros are stacked at the north-west corner (33.25
@@ -204,11 +209,11 @@ in reserve, against the platform's 25% (``flow/dcc_channel/route_layers.tcl``).
 The macros block M1 to M4 only, so the chain and memory-link pins stand on
 M6, which crosses them, over the whole height of the west and east edges.
 Pin sites are every third M6 track (0.192 um), kept 0.1 um from the M6
-supply straps, from 19.5 um to the top: 1,137 sites. The 309 bits take one
-slot each, spread evenly, and a slot holds the bit's eastbound, westbound
-and memory request pins on three sites, at the same heights on both edges,
-so every bit crosses the partition and its channel in a straight line
-(927 sites on the east edge). The lowest 19.5 um stay free because the
+supply straps, from 19.5 um to the top: 1,163 sites. The bits take 318
+slots, spread evenly, and a slot holds the bit's eastbound, westbound and
+memory request pins on three sites, at the same heights on both edges, so
+every bit crosses the partition and its channel in a straight line (954
+sites on the east edge). The lowest 19.5 um stay free because the
 keep-out rises 30 um from the block's south edge, 18.1 um above the
 partitions' bottom, and the chain crosses the gap above it. The top's M4
 and M6 tracks are offset to continue the partitions' own, since the
@@ -245,8 +250,8 @@ South channel (HBM feed-through, port buffers)           12 um
 =======================================================  ================
 
 With channels of 11.952 um (83 tracks) and a gap of 60.336 um, the block is
-8 x 94.608 + 8 x 11.952 + 60.336 = 912.8 um wide and 280.26 + 2 x 11.88 =
-304.0 um tall, a ratio of 3.0. The gap is a channel and 84 times 0.576 um
+8 x 94.608 + 8 x 11.952 + 60.336 = 912.8 um wide and 286.2 + 2 x 11.88 =
+310.0 um tall (282,937 um2), a ratio of 2.9. The gap is a channel and 84 times 0.576 um
 (the common pitch of M3, M5 and M7) wide, so that the partitions east of
 it stand at the same offset to the top's M7 tracks as the others. With a
 gap of 59.904 um they stood 16 nm off, and the router found no access to
@@ -300,7 +305,8 @@ the block pin whatever the trunk's topology.
 The insertion budgets are derived level by level from the kit's SS tables
 (0.63 V, 100 C) on double-width, double-spaced wire, with a clock slew of at
 most 60 ps at every level at SS. The trunk repeats BUFx12f SLVT every 150 um
-on M6 and M7 (25.1 ps per 100 um), and every cluster is driven by an
+on M6 and M7 (25.1 ps per 100 um), but the climb of the west channel is one
+stage up to 160 um (about 56 ps of slew), and every cluster is driven by an
 ICGx8DC SLVT clock gate of at most 48 flops, so no leaf buffer follows the
 gate. The budgets add up to 555 ps, 20 ps under 575 ps, and runs/clock_budget.rst
 gives the measurements behind them.
@@ -308,19 +314,19 @@ gives the measurements behind them.
 =================================================== ======= =======
 Level at SS                                         Floor   Budget
 =================================================== ======= =======
-Entry buffer and first 150 um (BUFx12f SLVT, M7)    39 ps
+Entry buffer and 153 um climb (BUFx12f SLVT, M7)    40 ps
 Trunk run, about 850 um (BUFx12f SLVT every 150 um) 213 ps
 Three two-way splits (BUFx16f SLVT)                 21 ps
 Station flop taps, at most four on a path           14 ps
-Block pin to each partition pin                     287 ps  310 ps
-Pin buffer and run to the middle (2 x 70 um, M5)    54 ps
+Block pin to each partition pin                     288 ps  310 ps
+Pin buffer and run to the middle (2 x 72 um, M5)    55 ps
 Level 1: BUFx24 SLVT, 2 branches of 70 um           36 ps
 Level 2: BUFx16f SLVT, 2 branches of 35 um          25 ps
 Level 3: BUFx16f SLVT, 4 branches of 41 um          33 ps
 Level 4: BUFx16f SLVT, 4 branches of 21 um to ICGs  30 ps
 ICGx8DC SLVT to at most 48 flops                    35 ps
-Partition pin to its flops and SRAM pins            213 ps  245 ps
-Block pin to every sink                             500 ps  555 ps
+Partition pin to its flops and SRAM pins            214 ps  245 ps
+Block pin to every sink                             502 ps  555 ps
 =================================================== ======= =======
 
 The partition pins should lie within 15 ps of each other. Inside a
@@ -335,7 +341,10 @@ at most 40 flops within 30 um and sized to ICGx8DC SLVT, so that it drives
 its flops directly as the last level of the tree.
 
 Each SRAM clock pin is hung on the register tree and clocked 30 to 40 ps
-ahead of the flops that feed it, inside the 60 ps window. The SRAMs' 50 ps
+ahead of the flops that feed it, inside the 60 ps window. Its clock buffer
+beside the pins is fed by a buffer beside the driver of the tree net that
+it is hung on, so that the long wire to the macro does not load that net
+and slow the flops behind it. The SRAMs' 50 ps
 hold requirement then needs about one buffer on each input instead of five,
 which keeps hold buffers under 10% of cell area. The partition's clock
 latency is published in its timing views and in the integration notes.
@@ -345,8 +354,9 @@ directly, and each station's channel holds two flop taps, a quarter of the
 chain slots' height above and below their middle. After the trees are
 built, each flop tap and each clock gate of the top gets a chain of delay
 buffers that brings its flops to the partitions' latency. The flow aims
-them at 260 ps after the partition pin at SS, the partition's own extracted
-mean (260.5 ps), which puts them at the flat run's mean.
+them at 260 ps after the partition pin at SS, about the partition's own
+extracted mean (250.9 ps), which puts them 5.2 ps before the flat run's
+mean.
 
 The trunk's east-west runs lie on a lane without rails, six rows high,
 along the middle of the north strip. Elsewhere in the strip every rail
@@ -360,15 +370,14 @@ keeps to M2 to M5, off the lane. In the partition, the ECO stage delays
 any macro whose clock came more than about 40 ps before the flops' mean
 once routed, with a buffer before its clock buffer.
 
-In the flat run of release 1.4's build at SS the trunk reaches the
-partition pins in 312.6 to 319.1 ps and the partition's tree its latest
-flop in 279.7 ps, so insertion is 598.8 ps against the target of 595, and
-the partition's sinks spread over 70.1 ps. The trunk and the tree are each
-over their own budget, by up to 9 and 35 ps; the repaired partition's tree
-has a fourth level over part of it, and its latest flop came 14 ps later
-than release 1.3's. ``runs/clock_levels.rst`` gives the levels
-of the earlier layout, and ``runs/trunk_lane.rst`` the lane and the
-partition's macro clocks.
+In the flat run of release 1.5's build at SS the trunk reaches the
+partition pins in 310.3 to 318.8 ps and the partition's tree its latest
+flop in 268.5 ps, so the partitions' latest sink comes at 587.0 ps and
+the top's latest flop at 588.6 ps, inside the target of 595 ps, and the
+partition's sinks spread over 58.0 ps. The trunk and the tree are each
+over their own budget, by up to 9 and 24 ps. ``runs/clock_levels.rst``
+gives the levels of an earlier layout, ``runs/trunk_lane.rst`` the lane,
+and ``runs/clock_and_outline.rst`` the SRAM clock feeds and the climb.
 
 The delay chains are BUFx2 cells, which lose more of their delay from SS
 to FF than the partitions' trees do, so the top's flops come early at FF
@@ -380,7 +389,11 @@ Both levels end with an ECO stage on the routed database
 (``flow/eco.tcl``). The partition gets a driver beside each output pin
 whose driver stands more than 80 um away, because its timing view folds
 that wire into the pin's capacitance. The top repairs slew, hold and setup
-on its own extraction, then hold in shift mode. Its hold repair runs with
+on its own extraction, then hold and setup in shift mode, where the
+scan outputs are timed. Both sessions pad the far-memory inputs' hold
+beyond what they read, since sign-off reads it much worse, and the first
+aims the AXI and far-memory outputs inside their budgets, since flat
+timing reads them worse than the top alone. Its hold repair runs with
 both corners loaded and pads some AXI inputs more than the fast corner
 alone needs, so the stage ends by moving the top's regular-threshold
 cells on every path within 25 ps of its setup limit at SS to SLVT in place,

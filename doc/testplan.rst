@@ -125,11 +125,12 @@ Requirements and the runs that cover them
 
 Bench runs are named by their ``+test=`` argument, sign-off checks as in
 ``signoff help checks``, and ``make`` targets as in the ``Makefile``. The
-results come from the whole sign-off run of each level in release 1.4's
-build, one ``make signoff`` from a clean clone of b37089d
-(``runs/release.rst``; ``build/signoff/dcc_channel`` and
-``build/signoff/dcc_top``), and from the project's own checks in the same
-run. Both whole runs pass every check that applies (SIGNOFF PASS). Every
+results come from the whole sign-off run of each level in the release
+build of 5d299dc (``runs/release.rst``; ``build/signoff/dcc_channel`` and
+``build/signoff/dcc_top``), where the partition passed every check that
+applies (SIGNOFF PASS) and the top every check that it reached but
+``lvs``, and from a scratch build of ae2f17a, whose top mends that short,
+as each row says. Every
 miss that a run has found stands in ``signoff/pending`` with its figure.
 
 .. list-table::
@@ -189,12 +190,12 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
    * - Scan shift through every chain
      - ``make scan-shift-channel``
      - ``make scan-shift-top``
-     - Pass on the final netlists of the release build: nine chains each, 21,449 bits
+     - Pass on the final netlists of the scratch build of ae2f17a: nine chains each, 21,449 bits
        checked at the partition and 181,661 at the top, none mismatched.
    * - Four-state reset simulation, no control output unknown after reset
      - ``make reset-x-channel``
      - ``make reset-x-top``
-     - Pass on the final netlists of the release build: all 20 control outputs of the
+     - Pass on the final netlists of the scratch build of ae2f17a: all 20 control outputs of the
        partition and 111 of the top known for 300 cycles after reset. The
        partition's run holds ``chain_w_in_local`` low, as it holds every
        other valid input (57f6c73).
@@ -212,20 +213,23 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - sign-off ``slack``, ``corners``, ``parasitics``
      - sign-off ``slack``, ``corners``, ``parasitics``
      - Pass at both levels in every mode and corner: the partition by
-       +21.9 ps of setup at SS and +9.6 ps of hold at FF, the top by +12.3
-       ps and +1.8 ps, after the ECO stage of each level.
+       +25.4 ps of setup at SS and +10.0 ps of hold at FF (release build of
+       5d299dc), the top by +14.9 ps and +2.2 ps (scratch build of
+       ae2f17a), after the ECO stage of each level.
    * - Flat timing across the hierarchy
      - not applicable
      - ``make own-flat_timing``
-     - Pass at both corners in both modes: setup +11.7 ps at SS and hold
-       +9.7 ps at FF in ``func`` (``runs/release.rst``).
+     - Misses setup in ``func`` at SS by 2.0 ps on two far-memory outputs,
+       listed in ``signoff/pending``; hold +11.9 ps at FF, and ``shift``
+       passes at both corners (scratch build of ae2f17a,
+       ``runs/clock_and_outline.rst``).
    * - Port budgets, skew at port registers, flat skew and insertion delay
      - sign-off ``clocks``
      - sign-off ``clocks``, ``make own-flat_clock``
-     - Pass at both levels (``clocks``). ``flat_clock`` misses at SS:
-       insertion 598.8 ps against 595 (439.6 ps at FF), listed in
-       ``signoff/pending``; skew 77.6 ps at SS and 72.0 ps at FF against 100
-       (``runs/release.rst``).
+     - Pass at both levels (``clocks``, release build of 5d299dc).
+       ``flat_clock`` passes on the scratch build of ae2f17a: insertion
+       588.5 ps at SS and 422.5 ps at FF against 595, skew 66.7 ps and 48.9
+       ps against 100.
    * - Slew, capacitance and fanout
      - sign-off ``electrical``
      - sign-off ``electrical``
@@ -238,28 +242,31 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - the same
      - Pass at both levels in ``placement``, ``routing``, ``grid`` and
        ``ir``. The kit has no antenna rules, so ``antenna`` does not apply.
-       The worst static drops are 0.67% (VDD) and 0.72% (VSS) at the
-       partition and 1.26% and 1.06% at the top. ``make own-ir_drop_sum``
-       passes: 1.93% on VDD and 1.78% on VSS for both levels together.
+       The worst static drops are 0.43% (VDD) and 0.44% (VSS) at the
+       partition and 1.17% and 1.03% at the top (release build of
+       5d299dc); ``make own-ir_drop_sum`` did not run on them, and by
+       hand they add to 1.61% and 1.47%.
    * - DRC and LVS
      - sign-off ``drc``, ``lvs``
      - sign-off ``drc``, ``lvs``
-     - LVS and DRC pass at both levels. The top's 53,214 V6 spacing
-       markers of the second pass went with a cut pitch on its channel
-       grid's M2-to-M7 via stacks.
+     - Pass at the partition in the release build of 5d299dc. The top's
+       ``lvs`` failed there on one short at the east edge of ``u_ch7``,
+       which the narrowed pin windows of a2004af mend; on the scratch build
+       of ae2f17a ``lvs`` and ``routing`` pass, and ``drc`` did not run.
+       The top's ``drc`` passed on the scratch layout before the narrowed
+       windows, with the edge rails' stacks already moved.
    * - Hold buffers, SLVT share and utilization
      - ``make own-cell_shares``
      - ``make own-cell_shares``
-     - Hold buffers 2.28% and SLVT cells 11.50% of the flat cell area pass
-       on the final layouts of the release build. The partition's
-       utilization misses: 55.1% on its floorplan against 54% (the check
-       allows 53 to 55%; 61.7% routed, reported only), listed in
-       ``signoff/pending``.
+     - Hold buffers 1.80% and SLVT cells 11.94% of the flat cell area pass
+       on the scratch build of ae2f17a, and the partition's
+       utilization is 54.0% on its floorplan (the check allows 53 to 55%;
+       60.0% routed, reported only).
    * - Floorplan and scan targets (keep-outs, pin sides, macro orientation,
        chains, layers)
      - ``make check-floorplan``
      - ``make check-top-floorplan``
-     - Pass on the placed layouts of the release build, and checked in CI on every
+     - Pass on the placed layouts of the scratch build of ae2f17a, and checked in CI on every
        landing.
    * - Protocol model checked before its RTL, each counterexample a test
      - ``make model``, and the ``collisions`` run
@@ -415,7 +422,7 @@ checked at the pins, where a placement's read and a lookup's look alike.
 Results
 -------
 
-The top bench's twelve runs pass in release 1.4's whole sign-off run, in
+The top bench's twelve runs pass in the whole sign-off run of 5d299dc, in
 about 21 seconds together, and reach every line and branch of the RTL. The
 mutants check catches 29 of 30 mutants over all modules and 19 of 20 in
 control logic, against bars of 26 and 14. The partition bench's twelve runs

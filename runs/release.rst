@@ -1,6 +1,71 @@
 Release builds
 ==============
 
+Release 1.5
+-----------
+
+Each release build below was one ``make signoff`` in a clean clone of the
+commit named, with ``build/`` a link to an empty folder, on this machine's
+15 cores and 47 GB, the flow with 8 threads and each whole sign-off run
+with 8 jobs. None reached the end, so release 1.5 has no release build
+that signs it off.
+
+==========  ==============================================================
+Commit      Outcome
+==========  ==============================================================
+8066470     Stopped in the partition's sign-off run, whose ``parasitics``
+            check found the six SRAM clock feed nets without parasitics
+            (a net and its buffer of one name; mended in e175b34)
+e175b34     Stopped in the partition's sign-off run, after the parasitics
+            and slack checks had passed: flat timing of its top, on
+            sign-off parasitics from a run of ``slack`` beside it, read
+            -1.7 ps at SS on ``fm_rsp_ready``, and its router left two
+            spacing faults at the block's north edge
+5d299dc     The partition's whole run passed; the top's passed every check
+            that it reached but ``lvs``, and was stopped in ``drc``
+==========  ==============================================================
+
+The whole run of the partition at 5d299dc (14:16 to 15:06)::
+
+    SIGNOFF PASS dcc_channel: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    figures: bench_hit_blocks_per_kcycle=480.9 bench_write_lines_per_kcycle=422.5 ... synth_cells=55290
+      die_area_um2=27077 cell_area_um2=11917 power_mw=62.258 setup_slack_ns=0.025441 hold_slack_ns=0.010023
+
+and of the top, from 15:06 until it was stopped in ``drc`` at 16:16::
+
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 1 shorts: _08788_ to _09081_
+
+with every other check that it reached passing (``size``, ``structure``,
+``placement``, ``parasitics``, ``electrical``, ``corners``, ``design``,
+``frozen``, ``rtl``, ``equiv``, ``crossings``, ``grid``, ``power``,
+``coverage``, ``bench``, ``macros``, ``routing``, ``gatesim``,
+``mutants``, ``exceptions``, ``clocks``, ``constrained``, ``sdc``). The
+worst static drops were 0.434% (VDD) and 0.441% (VSS) at the partition
+and 1.17% and 1.03% at the top.
+
+``clock_and_outline.rst`` traces the short and the narrowed pin windows
+of a2004af that mend it. A scratch build of ae2f17a, whose partition is
+the same as 5d299dc's, then ran sign-off's ``slack``, ``electrical``,
+``lvs`` and ``routing`` on its top, all passing (setup +14.9 ps, hold +2.2
+ps), and the project's flat checks on the sign-off parasitics of both
+levels: flat timing missed by 2.0 ps at SS on two far-memory outputs
+(``signoff/pending``), and the flat clock report passed (588.5 ps at SS,
+422.5 ps at FF, skew 66.7 ps and 48.9 ps). The scan shift and four-state
+runs and both floorplan checks passed on it. Its ``drc``, ``gatesim``,
+``ir`` and whole sign-off run, and the hand-off, did not run.
+
+``runs/signoff.csv`` holds the partition's figures from this run, which
+its ``--record`` wrote, and the top's from release 1.4, since the top's
+run was stopped before it recorded.
+
+The integration notes take their figures from ``make handoff`` run in a
+scratch build on 5d299dc's layout (the same DEF at both levels) against
+that release build's parasitics, since the release build stopped before
+its hand-off.
+
 Release 1.4
 -----------
 

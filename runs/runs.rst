@@ -107,6 +107,22 @@ dcc_top      f68b69f      GDS        +12.3       0           +1.8    not judged 
 dcc_top      (trial)      GDS        -3.8        -3.8        +3.7    not judged   0      not kept    ``layout_repairs``
 dcc_channel  b37089d      GDS        +21.9       0           +9.6    not judged   0      12,025      ``release``
 dcc_top      b37089d      GDS        +12.3       0           +1.8    not judged   0      6,160       ``release``
+dcc_channel  (trial)      GDS        not         not         not     47 tracks    0      not kept    ``clock_and_outline``
+                                     judged      judged      judged  adjusted
+dcc_channel  (trial)      placement  -10.0       -30.6       -4.0    not run      none   not kept    ``clock_and_outline``
+dcc_channel  (trial)      GDS        +15.5       0           +10.0   42 tracks    0      not kept    ``clock_and_outline``
+                                                                     adjusted
+dcc_top      (trial)      GDS        +14.5       0           +2.3    not judged   2      not kept    ``clock_and_outline``
+dcc_top      (trial)      GDS        -172.3      -172.3      -0.2    not judged   2      not kept    ``clock_and_outline``
+                                     (shift)     (shift)
+dcc_top      (trial)      GDS        +18.4       0           +1.4    not judged   2      not kept    ``clock_and_outline``
+dcc_top      e175b34      GDS        +18.4       0           +1.4    not judged   2      not kept    ``clock_and_outline``
+dcc_top      (trial)      GDS        not kept    not kept    -9.5    not judged   0      not kept    ``clock_and_outline``
+                                                             (shift)
+dcc_top      (trial)      GDS        +8.1        0           +0.7    not judged   0      not kept    ``clock_and_outline``
+dcc_top      (trial)      GDS        not kept    not kept    -1.3    not judged   0      not kept    ``clock_and_outline``
+dcc_top      (trial)      GDS        +14.9       0           +2.2    not judged   0      not kept    ``clock_and_outline``
+dcc_top      (trial)      GDS        +14.2       0           +1.3    not judged   0      not kept    ``clock_and_outline``
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
 
 The run at f57b85b follows three RTL and constraint changes after c9d2b67

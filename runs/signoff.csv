@@ -6,19 +6,19 @@ dcc_channel,bench_model_write_lines_per_kcycle_32,429.3
 dcc_channel,bench_paired_write_lines_per_kcycle,290
 dcc_channel,bench_prompt_write_lines_per_kcycle_32,500
 dcc_channel,bench_write_lines_per_kcycle,422.5
-dcc_channel,cell_area_um2,12024.8
-dcc_channel,core_area_um2,26514.8
-dcc_channel,die_area_um2,26514.8
+dcc_channel,cell_area_um2,11917.2
+dcc_channel,core_area_um2,27076.8
+dcc_channel,die_area_um2,27076.8
 dcc_channel,excepted_endpoints,6440
 dcc_channel,exceptions,13
-dcc_channel,hold_slack_ns,0.009644
+dcc_channel,hold_slack_ns,0.010023
 dcc_channel,max_delays_ns,9.715
 dcc_channel,period_ns,0.943
-dcc_channel,power_mw,62.5185
-dcc_channel,setup_slack_ns,0.021869
+dcc_channel,power_mw,62.2579
+dcc_channel,setup_slack_ns,0.025441
 dcc_channel,synth_cells,55290
-dcc_channel,timed_endpoints,75974
-dcc_channel,wire_length_um,1.07084e+06
+dcc_channel,timed_endpoints,75950
+dcc_channel,wire_length_um,1.12031e+06
 dcc_channel_pair_off,bench_alternating_write_lines_per_kcycle,24.1
 dcc_channel_pair_off,bench_hit_blocks_per_kcycle,480.9
 dcc_channel_pair_off,bench_hit_latency_cycles,6
