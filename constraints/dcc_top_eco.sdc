@@ -14,6 +14,10 @@ set_output_delay {*}$core_ports -max [expr {$axi_budget + 60}] $axi_out
 # more.
 set_output_delay {*}$core_ports -max [expr {$fm_budget + 20}] $fm_out
 
+# The far-memory outputs' hold is eased by 40 ps, as in the repair after
+# the tree, since this session reads it at least 60 ps worse than sign-off.
+set_output_delay {*}$core_ports -min 40 $fm_out
+
 # The far-memory inputs reach the stations' registers through a few cells.
 # Their hold counts from the register nearest the mean clock arrival, which
 # this session, with both corners loaded, chose 48 ps earlier at FF than

@@ -291,6 +291,13 @@ dict for {group mean} $means {
     }
 }
 
+# Ease the far-memory outputs' hold by 40 ps for this repair. With both
+# corners loaded, the register that their budgets count from lies tens of
+# ps from the one that sign-off picks at FF alone, and the repair had put up
+# to four hold buffers on outputs that sign-off, timing FF alone, read at
+# +60 ps of hold or more; flat setup then missed on two of them.
+set_output_delay {*}$core_ports -min 40 $fm_out
+
 # Repair setup and hold at both corners against the built tree
 repair_timing_helper
 
