@@ -18,10 +18,10 @@ table names the hand-off file or the run that it comes from, and
 that led to these layouts. Where the hand-off has no figure, the text says
 that it was not measured. The block is not signed off. The release build's
 top failed LVS on one short at a partition edge, which this tree mends in
-the partition's abstract, and on this tree's top (a scratch build of
-ae2f17a) flat setup misses by 2.0 ps at SS on two far-memory outputs
-(``signoff/pending``), with flat hold +11.9 ps at FF and insertion 588.5 ps
-at SS.
+the partition's abstract, and no whole sign-off run of this tree has
+finished. On a scratch build of this tree (5d4e503), whose top's repairs
+ease the far-memory outputs' hold, flat setup is +17.2 ps at SS and flat
+hold +1.7 ps at FF, and insertion is 591.7 ps at SS.
 
 Hand-off views
 --------------

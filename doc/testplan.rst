@@ -214,21 +214,22 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - sign-off ``slack``, ``corners``, ``parasitics``
      - Pass at both levels in every mode and corner: the partition by
        +25.4 ps of setup at SS and +10.0 ps of hold at FF (release build of
-       5d299dc), the top by +14.9 ps and +2.2 ps (scratch build of
-       ae2f17a), after the ECO stage of each level.
+       5d299dc), the top by +18.9 ps and +2.0 ps (scratch build of
+       5d4e503), after the ECO stage of each level.
    * - Flat timing across the hierarchy
      - not applicable
      - ``make own-flat_timing``
-     - Misses setup in ``func`` at SS by 2.0 ps on two far-memory outputs,
-       listed in ``signoff/pending``; hold +11.9 ps at FF, and ``shift``
-       passes at both corners (scratch build of ae2f17a,
-       ``runs/clock_and_outline.rst``).
+     - Pass at both corners in both modes on a scratch build of 5d4e503:
+       setup +17.2 ps at SS and hold +1.7 ps at FF in ``func``
+       (``runs/clock_and_outline.rst``). Its hold buffers removed, the
+       scratch build of ae2f17a missed setup by 2.0 ps on two far-memory
+       outputs.
    * - Port budgets, skew at port registers, flat skew and insertion delay
      - sign-off ``clocks``
      - sign-off ``clocks``, ``make own-flat_clock``
      - Pass at both levels (``clocks``, release build of 5d299dc).
-       ``flat_clock`` passes on the scratch build of ae2f17a: insertion
-       588.5 ps at SS and 422.5 ps at FF against 595, skew 66.7 ps and 48.9
+       ``flat_clock`` passes on the scratch build of 5d4e503: insertion
+       591.7 ps at SS and 427.0 ps at FF against 595, skew 64.1 ps and 48.5
        ps against 100.
    * - Slew, capacitance and fanout
      - sign-off ``electrical``
@@ -258,8 +259,8 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
    * - Hold buffers, SLVT share and utilization
      - ``make own-cell_shares``
      - ``make own-cell_shares``
-     - Hold buffers 1.80% and SLVT cells 11.94% of the flat cell area pass
-       on the scratch build of ae2f17a, and the partition's
+     - Hold buffers 1.68% and SLVT cells 12.18% of the flat cell area pass
+       on the scratch build of 5d4e503, and the partition's
        utilization is 54.0% on its floorplan (the check allows 53 to 55%;
        60.0% routed, reported only).
    * - Floorplan and scan targets (keep-outs, pin sides, macro orientation,

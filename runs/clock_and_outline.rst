@@ -232,6 +232,26 @@ Top, narrowed pin windows                      Sign-off     Sign-off     Flat se
 52 ps pad, outputs asked for 40 ps             +14.2 ps     +1.3 ps      -2.2 ps      +11.9 ps
 =============================================  ===========  ===========  ===========  ===========
 
+The four hold buffers on each of those outputs came from the repair after
+the tree, not from the ECO. A session of the func constraints at FF alone,
+as sign-off times them, read every far-memory output at +60.5 ps of hold
+or more (``fm_req_data[14]`` at +118.9 ps with its four buffers). Both
+repairs now ease the outputs' hold by 40 ps (``flow/dcc_top/cts_after.tcl``
+and ``constraints/dcc_top_eco.sdc``, 5d4e503):
+
+=============================================  ===========  ===========  ===========  ===========
+Top, far-memory outputs' hold eased by 40 ps   Sign-off     Sign-off     Flat setup   Flat hold
+                                               setup        hold         (func, SS)   (func, FF)
+=============================================  ===========  ===========  ===========  ===========
+Scratch build of 5d4e503                       +18.9 ps     +2.0 ps      +17.2 ps     +1.7 ps
+=============================================  ===========  ===========  ===========  ===========
+
+Flat hold is now closest on the far-memory outputs themselves
+(``fm_req_data[75]``, +1.7 ps at FF in both modes). The trunk's routes
+changed with the repair, and the flat clock report reads 591.7 ps of
+insertion at SS (the partition pins at 318.1 to 323.3 ps), 427.0 ps at FF,
+and skew 64.1 ps and 48.5 ps.
+
 The pictures in ``runs/`` are now drawn from these layouts:
 all of them from the scratch build of ae2f17a, whose partition is the
 release build's of 5d299dc, by ``make picture``, ``make top-picture``,
@@ -242,10 +262,9 @@ What was not checked
 --------------------
 
 The trials had no whole sign-off run. The far-memory ports keep the
-narrowest margins at the top, and the flat miss above stands in
-``signoff/pending``. The ECO's sessions load both corners at once, and the
+narrowest margins at the top. The repairs' sessions load both corners at once, and the
 port budgets' reference register that they choose lies tens of ps from the
-one that sign-off chooses in a session of one corner, so the ECO pads the
-far-memory inputs and outputs for hold by figures that sign-off does not
-need. Choosing that register per corner in the ECO, which would remove
-the padding, was not tried.
+one that sign-off chooses in a session of one corner, so the far-memory
+inputs are padded and the outputs eased by figures read from sign-off's
+runs. Choosing that register per corner in the repairs, which would remove
+both figures, was not tried.

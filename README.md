@@ -16,13 +16,12 @@ rate and STATUS during a core reset, laid out again: each SRAM clock
 buffer is fed through a buffer of its own beside the tree, the partition
 is 1,060 rows tall for 54% utilization, and the block's clock trunk climbs
 the west channel in one stage. Insertion from the block clock pin is now
-588.5 ps at SS against 595 ps, and the partition is 54.0% full at its
-floorplan. The block is not signed off: flat timing misses setup by 2.0 ps
-at SS on two far-memory outputs (`signoff/pending`), and in the last
-`make signoff`, of commit 5d299dc, the partition's whole sign-off run
-ended SIGNOFF PASS while the top's failed LVS on one short, which commit
-a2004af mends, before the run was stopped. The figures below say which
-run made them. Figures that rest on the macros'
+591.7 ps at SS against 595 ps, and the partition is 54.0% full at its
+floorplan. The block is not signed off: in the last `make signoff`, of
+commit 5d299dc, the partition's whole sign-off run ended SIGNOFF PASS
+while the top's failed LVS on one short, which commit a2004af mends,
+before the run was stopped, and no whole run of this tree has finished.
+The figures below say which run made them. Figures that rest on the macros'
 typical-only views are estimates.
 
 **RTL freeze:** the RTL was frozen at commit 5dbdb73. These changes followed
@@ -37,20 +36,21 @@ and the repairs of release 1.4 (085b718, e3f475c).
 
 The partition's figures come from the whole sign-off run of the clean
 clone of 5d299dc; the partition is the same at this tree. The top's come
-from a scratch build of ae2f17a, with sign-off's `slack`, `electrical`,
-`lvs` and `routing` checks on it and the project's flat checks on both
-levels' sign-off parasitics, except the top's IR drop, which is 5d299dc's
+from a scratch build of 5d4e503, with sign-off's `slack` and `electrical`
+checks on it and the project's flat checks on both levels' sign-off
+parasitics, except the top's IR drop, which is 5d299dc's, and the
+simulations and floorplan checks, which are ae2f17a's
 (`runs/clock_and_outline.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, flat, SS | met | **-2.0 ps (func), missed** on `fm_req_data[14]` and `[365]`; +139.8 ps (shift) | `scripts/flat_timing.tcl` |
-| Hold, flat, FF | met | +11.9 ps (func), +8.1 ps (shift) | `scripts/flat_timing.tcl` |
-| Setup and hold of each level | met | partition +25.4 ps setup (SS) and +10.0 ps hold (FF); top +14.9 ps and +2.2 ps; every mode and corner | sign-off, `slack` |
-| Skew across core flops and SRAM clock pins | at most 100 ps | 66.7 ps (SS), 48.9 ps (FF) | `scripts/flat_clock.tcl` |
-| Insertion delay from the block clock pin | at most 595 ps | 588.5 ps (SS), 422.5 ps (FF) | `scripts/flat_clock.tcl` |
-| Hold buffers | under 10% of cell area | 1.80% flat (partition 1.45%, top 6.87%) | `scripts/cell_shares.py` |
-| SLVT cells | at most 28% | 11.94% flat (partition 11.88%, top 12.75%) | `scripts/cell_shares.py` |
+| Setup, flat, SS | met | +17.2 ps (func), +150.4 ps (shift) | `scripts/flat_timing.tcl` |
+| Hold, flat, FF | met | +1.7 ps (func), +1.7 ps (shift) | `scripts/flat_timing.tcl` |
+| Setup and hold of each level | met | partition +25.4 ps setup (SS) and +10.0 ps hold (FF); top +18.9 ps and +2.0 ps; every mode and corner | sign-off, `slack` |
+| Skew across core flops and SRAM clock pins | at most 100 ps | 64.1 ps (SS), 48.5 ps (FF) | `scripts/flat_clock.tcl` |
+| Insertion delay from the block clock pin | at most 595 ps | 591.7 ps (SS), 427.0 ps (FF) | `scripts/flat_clock.tcl` |
+| Hold buffers | under 10% of cell area | 1.68% flat (partition 1.45%, top 5.13%) | `scripts/cell_shares.py` |
+| SLVT cells | at most 28% | 12.18% flat (partition 11.88%, top 16.02%) | `scripts/cell_shares.py` |
 | Partition utilization | 54% | 54.0% as the floorplan is sized (the check allows 53 to 55%); 60.0% routed | `scripts/cell_shares.py` |
 | Top channels | at most 12 um, the gap aside | 11.952 um, gap 60.336 um | `make check-top-floorplan` |
 | Static IR drop | at most 3% per rail | partition 0.43% (VDD) and 0.44% (VSS), top 1.17% and 1.03% (5d299dc), 1.61% and 1.47% together; `scripts/ir_drop_sum.py` not run on these | sign-off, `ir` at each level |
@@ -64,21 +64,21 @@ levels' sign-off parasitics, except the top's IR drop, which is 5d299dc's
 | Partition cells at synthesis | about 55,000 (the first synthesis sets the plan; the requirements estimate 24,000) | 55,290 in sign-off's `size` check, of them about 17,500 registers |
 | Partition cells routed | about 68,000 | 68,690 (11,917 um2) |
 | Top's own cells at synthesis | 12,000 | 16,570 |
-| Block cells, flat | about 204,000 (requirements) | 594,994 |
+| Block cells, flat | about 204,000 (requirements) | 593,553 |
 | Partition outline | 94.6 um wide, 54% full at the floorplan | 94.608 x 286.2 um (27,077 um2) |
 | Block outline | at most 285,000 um2 | 912.8 x 310.0 um (282,937 um2, 2.9:1) |
 
 The partition holds 2.3 times the requirements' cell estimate, mostly in
 the staging and victim address tables and the wide port and queue
 registers; the plan takes the synthesized size, and the outline is sized
-from it. The trunk reaches the partitions' clock pins 312.4 to 318.5 ps
-after the block pin (budget 310 ps), and the partition's tree takes 268.2
-ps to its latest flop (budget 245 ps), so insertion is 588.5 ps at SS, set
-by the top's latest flop. The SRAM clock pins lead the registers that
+from it. The trunk reaches the partitions' clock pins 318.1 to 323.3 ps
+after the block pin (budget 310 ps), and the partition's tree takes 268.3
+ps to its latest flop (budget 245 ps), so insertion is 591.7 ps at SS, set
+by the latest partition flop. The SRAM clock pins lead the registers that
 feed them by 17 to 41 ps at SS, and each partition's sinks spread over
 58.0 ps. The far-memory ports have the narrowest margins: the top's hold
-on `fm_rsp_data` is +2.2 ps at FF, and flat setup misses by 2.0 ps on two
-far-memory outputs, whose paths hold four hold buffers each from the ECO.
+on `fm_rsp_data` is +2.0 ps at FF, and flat hold on `fm_req_data[75]` is
++1.7 ps at FF.
 
 Both benches pass, coverage is 100% of lines and branches at both levels,
 and the mutants checks pass (partition 29 of 30 and 19 of 20, top 29 of 30
@@ -111,12 +111,15 @@ run of the partition (SIGNOFF PASS) and of the top, which passed every
 check that it reached but `lvs` (one short, `_08788_` to `_09081_`, at the
 east edge of `u_ch7`); the run was stopped there (`runs/release.rst`).
 The short came from the pin windows, which a2004af narrows. No whole
-`make signoff` of this tree has finished: the top of ae2f17a was checked
-in a scratch build as the table above says, and `drc`, `gatesim`, `ir`,
-the scan and four-state simulations and the hand-off were not run on it.
+`make signoff` of this tree has finished. A scratch build of ae2f17a
+passed the top's `lvs` and `routing` but missed flat setup by 2.0 ps on two
+far-memory outputs, whose hold buffers 5d4e503 removes; a scratch build of
+5d4e503 passed the checks in the table above, and the top's `drc`,
+`gatesim`, `ir`, `lvs` and `routing`, the scan and four-state simulations
+and the hand-off were not run on it.
 
-Open: flat setup on the two far-memory outputs (-2.0 ps, listed in
-`signoff/pending`), the far-memory margins above, and the mutant survivors
+Open: a whole `make signoff` of this tree, the far-memory margins above,
+and the mutant survivors
 listed in `runs/mutants.rst`, which change only timing and have no new
 test. The top's alternating switch-on figure is 21.4 lines per 1,000
 cycles (no bound applies), and the STATUS lag after a ring reset
