@@ -9,19 +9,15 @@ clock it, bring it up and test it, and what the partition promises if you
 reuse it on its own. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the structure in ``doc/plan.rst``.
 
-The figures below come from ``make handoff`` run in a scratch build on the
-layout of commit 5d299dc, the layout of the release build of that commit,
-with the parasitics of its sign-off extraction (``runs/release.rst``). Each
-table names the hand-off file or the run that it comes from, and
+The figures below come from ``make handoff`` run in a scratch build of
+commit 5d4e503, whose layouts this tree builds, with the parasitics of
+sign-off's extraction of both levels (``runs/clock_and_outline.rst``).
+Each table names the hand-off file or the run that it comes from, and
 ``runs/clock_and_outline.rst``, ``runs/layout_repairs.rst``,
 ``runs/closure_axi_outputs.rst`` and ``runs/trunk_lane.rst`` give the runs
 that led to these layouts. Where the hand-off has no figure, the text says
-that it was not measured. The block is not signed off. The release build's
-top failed LVS on one short at a partition edge, which this tree mends in
-the partition's abstract, and no whole sign-off run of this tree has
-finished. On a scratch build of this tree (5d4e503), whose top's repairs
-ease the far-memory outputs' hold, flat setup is +17.2 ps at SS and flat
-hold +1.7 ps at FF, and insertion is 591.7 ps at SS.
+that it was not measured. The block is not signed off: no whole sign-off
+run of this tree has finished.
 
 Hand-off views
 --------------
@@ -227,12 +223,12 @@ report measures it
 ==============================================  ==============  ==============  ===============
 Figure                                          SS              FF              Target
 ==============================================  ==============  ==============  ===============
-Insertion, block pin to the latest sink         588.6 ps        423.4 ps        at most 595 ps
-Earliest sink                                   519.7 ps        371.7 ps
-Skew over 146,149 core flops and 80 SRAM pins   68.9 ps         51.7 ps         at most 100 ps
+Insertion, block pin to the latest sink         591.7 ps        427.0 ps        at most 595 ps
+Earliest sink                                   527.6 ps        378.4 ps
+Skew over 146,149 core flops and 80 SRAM pins   64.1 ps         48.5 ps         at most 100 ps
 ==============================================  ==============  ==============  ===============
 
-Plan your tree for the 588.6 ps that the block takes at SS. Every crossing
+Plan your tree for the 591.7 ps that the block takes at SS. Every crossing
 between the clocks goes through a synchronizer or a four-phase handshake,
 and each level bounds it to 943 ps with ``set_max_delay
 -ignore_clock_latency``. Your tree needs no relation between the two
@@ -418,24 +414,24 @@ Worst over the eight copies, from ``build/handoff/port_budgets.txt``:
 =========================  ======  ========  ==========  ===========  ===============================
 Group                      Side    Budget    Implied     Headroom     Worst pin
 =========================  ======  ========  ==========  ===========  ===============================
-AXI                        in      530       586.1       -56.1        ``u_ch2/axi_wdata[126]``
-AXI                        out     530       569.1       -39.1        ``u_ch1/axi_rdata[115]``
-HBM                        in      440       564.2       -124.2       ``u_ch5/hbm_rx_data[275]``
-HBM                        out     440       484.7       -44.7        ``u_ch1/hbm_tx_data[275]``
-``mem_req_*``              in      471.5     1,674.9     -1,203.4     ``u_ch7/mem_req_ready``
-``mem_req_*``              out     471.5     365.5       106.0        ``u_ch5/mem_req_last``
-``chain_e_*``              in      300       1,631.1     -1,331.1     ``u_ch7/chain_e_out_ready``
-``chain_e_*``              out     300       492.1       -192.1       ``u_ch7/chain_e_out_valid``
-``chain_w_*``              in      300       337.5       -37.5        ``u_ch7/chain_w_in_data[3]``
-``chain_w_*``              out     300       510.1       -210.1       ``u_ch6/chain_w_out_valid``
+AXI                        in      530       612.7       -82.7        ``u_ch5/axi_awaddr[41]``
+AXI                        out     530       571.4       -41.4        ``u_ch1/axi_rdata[115]``
+HBM                        in      440       538.6       -98.6        ``u_ch5/hbm_rx_data[125]``
+HBM                        out     440       487.3       -47.3        ``u_ch1/hbm_tx_data[275]``
+``mem_req_*``              in      471.5     1,793.8     -1,322.3     ``u_ch7/mem_req_ready``
+``mem_req_*``              out     471.5     442.7       28.8         ``u_ch4/mem_req_last``
+``chain_e_*``              in      300       1,780.1     -1,480.1     ``u_ch7/chain_e_out_ready``
+``chain_e_*``              out     300       498.0       -198.0       ``u_ch2/chain_e_out_valid``
+``chain_w_*``              in      300       318.0       -18.0        ``u_ch7/chain_w_in_data[5]``
+``chain_w_*``              out     300       437.5       -137.5       ``u_ch5/chain_w_out_valid``
 =========================  ======  ========  ==========  ===========  ===============================
 
 Only the ``mem_req_*`` outputs stay within their budget on this measure,
 while the top's sign-off, which times the same paths through the
 partition's views, passes at every corner. The measure joins two readings
 of the boundary: the top's view session places the partition pins about
-11 ps earlier than the flat report (299.3 to 307.8 ps against 310.3 to
-318.8 ps), and the arrival at a pin is set against the copy's mean flop
+11 ps earlier than the flat report (307.1 to 312.4 ps against 318.1 to
+323.3 ps), and the arrival at a pin is set against the copy's mean flop
 arrival, not against the registers that capture it. Its excesses have not
 been traced path by path, so they are not known to be failing paths; the
 two ready inputs of ``u_ch7``, which arrive more than a period after the
@@ -448,17 +444,17 @@ Clock-latency budget
 The partition's own tree takes its ``core_clk`` pin to every flop and SRAM
 clock pin. Its figures, from the flat clock report through
 ``build/handoff/clock_latency_budget.txt``, agree in all eight copies
-within 1.1 ps at SS and 1.0 ps at FF. The table gives the range over the
+within 1.0 ps at SS and 0.8 ps at FF. The table gives the range over the
 copies:
 
 ========================================  ================  ================
 Figure                                    SS (ps)           FF (ps)
 ========================================  ================  ================
-Pin to flops, minimum                     234.8 to 235.9    161.1 to 162.1
-Pin to flops, mean                        250.1 to 251.2    174.2 to 175.1
-Pin to flops, maximum                     267.4 to 268.5    189.2 to 190.2
-Pin to SRAM clock pins                    209.4 to 233.9    146.1 to 161.1
-Top's arrival at the eight partition      310.3 to 318.8    225.6 to 233.2
+Pin to flops, minimum                     234.9 to 235.8    161.1 to 161.9
+Pin to flops, mean                        250.1 to 251.1    174.2 to 175.0
+Pin to flops, maximum                     267.5 to 268.4    189.3 to 190.1
+Pin to SRAM clock pins                    209.5 to 233.8    146.2 to 160.9
+Top's arrival at the eight partition      318.1 to 323.3    232.2 to 236.9
 pins (block pin to partition pin)
 ========================================  ================  ================
 
@@ -508,18 +504,17 @@ report checks the tree against budgets derived from the library
 ==========================================  ==========  ===========  ===========
 Budget                                      Limit       SS           FF
 ==========================================  ==========  ===========  ===========
-Block pin to every partition pin            310 ps      318.8 ps     233.2 ps
-Spread of the partition pins                20 ps       8.4 ps       7.6 ps
-Partition pin to its latest sink            245 ps      268.5 ps     190.2 ps
+Block pin to every partition pin            310 ps      323.3 ps     236.9 ps
+Spread of the partition pins                20 ps       5.2 ps       4.7 ps
+Partition pin to its latest sink            245 ps      268.3 ps     190.1 ps
 Skew within a partition                     60 ps       58.0 ps      43.1 ps
-Top's flops against the partitions' mean    20 ps       5.2 ps       15.0 ps
+Top's flops against the partitions' mean    20 ps       5.0 ps       15.2 ps
 ==========================================  ==========  ===========  ===========
 
-At SS the trunk is up to 9 ps and the partition's tree 24 ps over its
-budget, and insertion, set by the top's latest flop, is 6.4 ps inside its
-target (``runs/release.rst``). The top's flops (544.6 to 588.6 ps at SS)
-stand 5.2 ps before the partitions' mean at SS and 15.0 ps before it at
-FF, since their delay chains of BUFx2 cells lose more delay from SS to FF
+At SS the trunk is up to 14 ps and the partition's tree 23 ps over its
+budget, and insertion, set by the latest partition sink, is 3.3 ps inside
+its target. The top's flops (549.1 to 589.6 ps at SS) stand 5.0 ps before
+the partitions' mean at SS and 15.2 ps before it at FF, since their delay chains of BUFx2 cells lose more delay from SS to FF
 than the partitions' trees do. The partition's AXI inputs carry their
 -10 ps minimum for that reason.
 
@@ -532,17 +527,17 @@ copy and every loaded net annotated (``build/handoff/flat/timing_*.log``):
 ==================  =================  =================
 Mode and corner     Setup              Hold
 ==================  =================  =================
-``func``, SS        +0.5 ps            +26.7 ps
-``func``, FF        +148.8 ps          +10.6 ps
-``shift``, SS       +10.1 ps           +25.7 ps
-``shift``, FF       +787.8 ps          +10.0 ps
+``func``, SS        +17.2 ps           +28.3 ps
+``func``, FF        +152.4 ps          +1.7 ps
+``shift``, SS       +150.4 ps          +25.7 ps
+``shift``, FF       +787.8 ps          +1.7 ps
 ==================  =================  =================
 
 Setup and hold pass at both corners in both modes. The closest setup
-paths at SS run from ``fm_rsp_valid`` into the copies of the far-memory
-port's clock gate (+0.5 to +14.6 ps), through two hold buffers that the
-same input's path in ``shift`` needs. The next, from +20.0 ps, are AXI
-and HBM inputs into the partitions and far-memory data inputs. The top's ECO stage
+paths at SS are AXI inputs into the partitions (+17.2 ps on
+``axi5_bready`` into ``u_ch5``), and the closest hold paths at FF are
+far-memory outputs (+1.7 ps on ``fm_req_data[75]``), whose hold the top's
+repairs ease by 40 ps (``runs/clock_and_outline.rst``). The top's ECO stage
 ends by moving its regular-threshold cells on every path within 25 ps of
 its setup limit to the SLVT threshold where hold allows
 (``runs/layout_repairs.rst``). The top's own timing reads the AXI

@@ -123,6 +123,7 @@ dcc_top      (trial)      GDS        +8.1        0           +0.7    not judged 
 dcc_top      (trial)      GDS        not kept    not kept    -1.3    not judged   0      not kept    ``clock_and_outline``
 dcc_top      (trial)      GDS        +14.9       0           +2.2    not judged   0      not kept    ``clock_and_outline``
 dcc_top      (trial)      GDS        +14.2       0           +1.3    not judged   0      not kept    ``clock_and_outline``
+dcc_top      (trial)      GDS        +18.9       0           +2.0    not judged   0      not kept    ``clock_and_outline``
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
 
 The run at f57b85b follows three RTL and constraint changes after c9d2b67
