@@ -62,9 +62,11 @@ its ``--record`` wrote, and the top's from release 1.4, since the top's
 run was stopped before it recorded.
 
 The integration notes take their figures from ``make handoff`` run in a
-scratch build on 5d299dc's layout (the same DEF at both levels) against
-that release build's parasitics, since the release build stopped before
-its hand-off.
+scratch build of 5d4e503 (``clock_and_outline.rst``).
+
+A dry run of CI (``.ci/run``, ``make ci``) in a fresh clone of f162b41
+with an empty ``HOME`` passed in 27 min 44 s, every check passing; the
+later commits change documents and records only.
 
 Release 1.4
 -----------
