@@ -9,15 +9,17 @@ clock it, bring it up and test it, and what the partition promises if you
 reuse it on its own. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the structure in ``doc/plan.rst``.
 
-The figures below come from ``make handoff`` run in a scratch build of
-commit 5d4e503, whose layouts this tree builds, with the parasitics of
-sign-off's extraction of both levels (``runs/clock_and_outline.rst``).
+The figures below come from the hand-off of release 1.5
+(``runs/release.rst``): one ``make signoff`` from a clean clone of commit
+f162b41, with the final databases of both levels, the parasitics from
+their sign-off extraction, and ``make handoff`` run on them.
 Each table names the hand-off file or the run that it comes from, and
 ``runs/clock_and_outline.rst``, ``runs/layout_repairs.rst``,
 ``runs/closure_axi_outputs.rst`` and ``runs/trunk_lane.rst`` give the runs
 that led to these layouts. Where the hand-off has no figure, the text says
-that it was not measured. The block is not signed off: no whole sign-off
-run of this tree has finished.
+that it was not measured. Both levels end SIGNOFF PASS and every one of
+the project's own checks passes, so the block is signed off at its
+targets.
 
 Hand-off views
 --------------
@@ -177,23 +179,21 @@ macros to their M4 supply pins.
 
 The specification's 3% static IR drop is shared as 1.5% for the partition
 and 1.5% for the top, because their drops add. Your bumps and grid above
-M7 come on top of that. The hand-off carries no IR figure. The sign-off
-runs of both levels in the release build of 5d299dc
-(``build/signoff/dcc_channel`` and ``build/signoff/dcc_top``) passed their
-static IR check with these worst drops:
+M7 come on top of that. The hand-off carries no IR figure. The whole
+sign-off runs of both levels on these layouts (``build/signoff/dcc_channel``
+and ``build/signoff/dcc_top``) passed their static IR check with these worst
+drops:
 
 ========  ===============  ===========  ===========
 Rail      Partition        Top          Sum
 ========  ===============  ===========  ===========
-VDD       0.43%            1.17%        1.61%
-VSS       0.44%            1.03%        1.47%
+VDD       0.434%           1.170%       1.604%
+VSS       0.441%           1.127%       1.569%
 ========  ===============  ===========  ===========
 
 The sum adds the worst drop of each level, so it overstates the drop at
 any one cell, because the two worst points need not coincide.
-``make own-ir_drop_sum`` adds them from the runs' reports; the release
-build of 5d299dc was stopped before it, so the sums above were added by
-hand from the two runs' worst drops.
+``make own-ir_drop_sum`` adds them from the runs' reports.
 
 For IR analysis each 64x256 macro takes 2.0 mW and each 128x64 macro
 1.2 mW. The block holds 16 and 32 of them.

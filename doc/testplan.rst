@@ -126,11 +126,10 @@ Requirements and the runs that cover them
 Bench runs are named by their ``+test=`` argument, sign-off checks as in
 ``signoff help checks``, and ``make`` targets as in the ``Makefile``. The
 results come from the whole sign-off run of each level in the release
-build of 5d299dc (``runs/release.rst``; ``build/signoff/dcc_channel`` and
-``build/signoff/dcc_top``), where the partition passed every check that
-applies (SIGNOFF PASS) and the top every check that it reached but
-``lvs``, and from a scratch build of ae2f17a, whose top mends that short,
-as each row says. Every
+build of f162b41, one ``make signoff`` from a clean clone
+(``runs/release.rst``; ``build/signoff/dcc_channel`` and
+``build/signoff/dcc_top``), and from the project's own checks in the same
+run. Both whole runs pass every check that applies (SIGNOFF PASS). Every
 miss that a run has found stands in ``signoff/pending`` with its figure.
 
 .. list-table::
@@ -190,12 +189,12 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
    * - Scan shift through every chain
      - ``make scan-shift-channel``
      - ``make scan-shift-top``
-     - Pass on the final netlists of the scratch build of ae2f17a: nine chains each, 21,449 bits
+     - Pass on the final netlists of the release build: nine chains each, 21,449 bits
        checked at the partition and 181,661 at the top, none mismatched.
    * - Four-state reset simulation, no control output unknown after reset
      - ``make reset-x-channel``
      - ``make reset-x-top``
-     - Pass on the final netlists of the scratch build of ae2f17a: all 20 control outputs of the
+     - Pass on the final netlists of the release build: all 20 control outputs of the
        partition and 111 of the top known for 300 cycles after reset. The
        partition's run holds ``chain_w_in_local`` low, as it holds every
        other valid input (57f6c73).
@@ -213,22 +212,17 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - sign-off ``slack``, ``corners``, ``parasitics``
      - sign-off ``slack``, ``corners``, ``parasitics``
      - Pass at both levels in every mode and corner: the partition by
-       +25.4 ps of setup at SS and +10.0 ps of hold at FF (release build of
-       5d299dc), the top by +18.9 ps and +2.0 ps (scratch build of
-       5d4e503), after the ECO stage of each level.
+       +25.4 ps of setup at SS and +10.0 ps of hold at FF, the top by +18.9
+       ps and +2.0 ps, after the ECO stage of each level.
    * - Flat timing across the hierarchy
      - not applicable
      - ``make own-flat_timing``
-     - Pass at both corners in both modes on a scratch build of 5d4e503:
-       setup +17.2 ps at SS and hold +1.7 ps at FF in ``func``
-       (``runs/clock_and_outline.rst``). Its hold buffers removed, the
-       scratch build of ae2f17a missed setup by 2.0 ps on two far-memory
-       outputs.
+     - Pass at both corners in both modes: setup +17.2 ps at SS and hold
+       +1.7 ps at FF in ``func`` (``runs/release.rst``).
    * - Port budgets, skew at port registers, flat skew and insertion delay
      - sign-off ``clocks``
      - sign-off ``clocks``, ``make own-flat_clock``
-     - Pass at both levels (``clocks``, release build of 5d299dc).
-       ``flat_clock`` passes on the scratch build of 5d4e503: insertion
+     - Pass at both levels (``clocks``). ``flat_clock`` passes: insertion
        591.7 ps at SS and 427.0 ps at FF against 595, skew 64.1 ps and 48.5
        ps against 100.
    * - Slew, capacitance and fanout
@@ -243,31 +237,28 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - the same
      - Pass at both levels in ``placement``, ``routing``, ``grid`` and
        ``ir``. The kit has no antenna rules, so ``antenna`` does not apply.
-       The worst static drops are 0.43% (VDD) and 0.44% (VSS) at the
-       partition and 1.17% and 1.03% at the top (release build of
-       5d299dc); ``make own-ir_drop_sum`` did not run on them, and by
-       hand they add to 1.61% and 1.47%.
+       The worst static drops are 0.434% (VDD) and 0.441% (VSS) at the
+       partition and 1.170% and 1.127% at the top. ``make own-ir_drop_sum``
+       passes: 1.604% on VDD and 1.569% on VSS for both levels together.
    * - DRC and LVS
      - sign-off ``drc``, ``lvs``
      - sign-off ``drc``, ``lvs``
-     - Pass at the partition in the release build of 5d299dc. The top's
-       ``lvs`` failed there on one short at the east edge of ``u_ch7``,
-       which the narrowed pin windows of a2004af mend; on the scratch build
-       of ae2f17a ``lvs`` and ``routing`` pass, and ``drc`` did not run.
-       The top's ``drc`` passed on the scratch layout before the narrowed
-       windows, with the edge rails' stacks already moved.
+     - LVS and DRC pass at both levels. An earlier release build (5d299dc)
+       failed the top's ``lvs`` on one short between a top net and the
+       partition's own wire beside its pins, mended by a strip of blockage
+       between the partition's pin windows (``runs/clock_and_outline.rst``).
    * - Hold buffers, SLVT share and utilization
      - ``make own-cell_shares``
      - ``make own-cell_shares``
      - Hold buffers 1.68% and SLVT cells 12.18% of the flat cell area pass
-       on the scratch build of 5d4e503, and the partition's
+       on the final layouts of the release build, and the partition's
        utilization is 54.0% on its floorplan (the check allows 53 to 55%;
        60.0% routed, reported only).
    * - Floorplan and scan targets (keep-outs, pin sides, macro orientation,
        chains, layers)
      - ``make check-floorplan``
      - ``make check-top-floorplan``
-     - Pass on the placed layouts of the scratch build of ae2f17a, and checked in CI on every
+     - Pass on the placed layouts of the release build, and checked in CI on every
        landing.
    * - Protocol model checked before its RTL, each counterexample a test
      - ``make model``, and the ``collisions`` run
@@ -423,7 +414,7 @@ checked at the pins, where a placement's read and a lookup's look alike.
 Results
 -------
 
-The top bench's twelve runs pass in the whole sign-off run of 5d299dc, in
+The top bench's twelve runs pass in the release build's whole sign-off run, in
 about 21 seconds together, and reach every line and branch of the RTL. The
 mutants check catches 29 of 30 mutants over all modules and 19 of 20 in
 control logic, against bars of 26 and 14. The partition bench's twelve runs

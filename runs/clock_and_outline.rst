@@ -261,7 +261,9 @@ release build's of 5d299dc, by ``make picture``, ``make top-picture``,
 What was not checked
 --------------------
 
-The trials had no whole sign-off run. The far-memory ports keep the
+The trials had no whole sign-off run; the release build of f162b41,
+whose layouts equal the last scratch builds, has one (``release.rst``).
+The far-memory ports keep the
 narrowest margins at the top. The repairs' sessions load both corners at once, and the
 port budgets' reference register that they choose lies tens of ps from the
 one that sign-off chooses in a session of one corner, so the far-memory

@@ -4,11 +4,80 @@ Release builds
 Release 1.5
 -----------
 
-Each release build below was one ``make signoff`` in a clean clone of the
-commit named, with ``build/`` a link to an empty folder, on this machine's
-15 cores and 47 GB, the flow with 8 threads and each whole sign-off run
-with 8 jobs. None reached the end, so release 1.5 has no release build
-that signs it off.
+Release 1.5 was built by one ``make signoff`` and then one ``make
+handoff`` in a clean clone of commit f162b41, with ``build/`` a link to an
+empty folder. ``make signoff`` builds both levels from release 1.4's RTL
+with the layout changes of ``clock_and_outline.rst``, then runs the
+sign-off command on the partition and then the top, and the project's own
+checks. The machine has 15 cores and 47 GB of memory; the flow ran with 8
+threads and each whole sign-off run with 8 jobs. A dry run of CI ran in
+another clone from 16:58 to 17:26 at a lower priority (below). Load was
+not sampled.
+
+=====================================================  ===========
+Step                                                   Time
+=====================================================  ===========
+``make signoff``, 16:57 to 18:54                       116 min 22 s
+  synthesis and flow of both levels                    about 5 min
+  the partition's whole sign-off run                   about 33 min
+  the top's whole sign-off run                         about 73 min
+  the project's own checks                             about 5 min
+``make handoff``                                       4 min 22 s
+=====================================================  ===========
+
+::
+
+    check signoff_dcc_channel: passed (SIGNOFF PASS)
+    check signoff_dcc_top: passed (SIGNOFF PASS)
+    check scan_shift_dcc_channel: passed
+    check scan_shift_dcc_top: passed
+    check four_state_reset_dcc_channel: passed
+    check four_state_reset_dcc_top: passed
+    check flat_timing: passed
+    check flat_clock: passed
+    check cell_shares: passed
+    check ir_drop_sum: passed
+    check floorplan_dcc_channel: passed
+    check floorplan_dcc_top: passed
+    make signoff: every step ran; open items stand in signoff/pending
+
+The two whole runs::
+
+    SIGNOFF PASS dcc_channel: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dcc_top: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+==============================================  ==================  ==================
+Figure                                          Partition           Top
+==============================================  ==================  ==================
+Setup slack, worst mode and corner              +25.4 ps            +18.9 ps
+Hold slack, worst mode and corner               +10.0 ps            +2.0 ps
+Static IR drop, VDD and VSS                     0.434%, 0.441%      1.170%, 1.127%
+Cells at synthesis (sign-off's ``size``)        55,290              16,570
+Cell area, routed                               11,917 um2          6,362 um2
+Power on the workload                           62.3 mW             507.0 mW
+==============================================  ==================  ==================
+
+Flat timing read +17.2 ps of setup at SS and +1.7 ps of hold at FF in
+``func`` (AXI inputs into ``u_ch5`` the slowest, far-memory outputs the
+shortest), +150.4 ps and +1.7 ps in ``shift``; the flat clock report
+591.7 ps of insertion at SS and 427.0 ps at FF, skew 64.1 ps and 48.5 ps;
+hold buffers 1.68% and SLVT 12.18% of the flat cell area; the partition
+54.0% full at its floorplan (60.0% routed); and the IR drops of both
+levels together 1.604% on VDD and 1.569% on VSS. The scan shift run
+checked 21,449 bits at the partition and 181,661 at the top with no
+mismatch, and the four-state run found all 20 control outputs of the
+partition and 111 of the top known after reset. The layouts are the same
+as those of the scratch builds in ``clock_and_outline.rst`` (the same final
+DEF at both levels), so their figures agree. ``make handoff`` built 37
+files, and its check passed.
+
+The clone stood where no copy of the locked limits lay beside it, so its
+sign-off runs reported ``lock`` as not applicable. A dry run of CI
+(``.ci/run``, ``make ci``) in a fresh clone of f162b41 with an empty
+``HOME`` passed in 27 min 44 s, every check passing. The later commits
+change records and documents only.
+
+Earlier release builds of this change stopped before the end:
 
 ==========  ==============================================================
 Commit      Outcome
@@ -21,52 +90,16 @@ e175b34     Stopped in the partition's sign-off run, after the parasitics
             sign-off parasitics from a run of ``slack`` beside it, read
             -1.7 ps at SS on ``fm_rsp_ready``, and its router left two
             spacing faults at the block's north edge
-5d299dc     The partition's whole run passed; the top's passed every check
-            that it reached but ``lvs``, and was stopped in ``drc``
+5d299dc     The partition's whole run passed (14:16 to 15:06); the top's
+            passed every check that it reached but ``lvs`` (one short,
+            ``_08788_`` to ``_09081_``), and was stopped in ``drc``
+ae2f17a     Stopped in the partition's sign-off run, since a scratch
+            build of the same layout read flat setup -2.0 ps on two
+            far-memory outputs
+f162b41     Stopped once with the shell that ran it and once by a full
+            disk in the partition's sign-off run, then run again from an
+            empty build folder (above)
 ==========  ==============================================================
-
-The whole run of the partition at 5d299dc (14:16 to 15:06)::
-
-    SIGNOFF PASS dcc_channel: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-    figures: bench_hit_blocks_per_kcycle=480.9 bench_write_lines_per_kcycle=422.5 ... synth_cells=55290
-      die_area_um2=27077 cell_area_um2=11917 power_mw=62.258 setup_slack_ns=0.025441 hold_slack_ns=0.010023
-
-and of the top, from 15:06 until it was stopped in ``drc`` at 16:16::
-
-    PASS  slack        42 of 42 items passed
-    PASS  ir           2 of 2 items passed
-    FAIL  lvs          6 of 7 items passed
-            fail shorts: 1 shorts: _08788_ to _09081_
-
-with every other check that it reached passing (``size``, ``structure``,
-``placement``, ``parasitics``, ``electrical``, ``corners``, ``design``,
-``frozen``, ``rtl``, ``equiv``, ``crossings``, ``grid``, ``power``,
-``coverage``, ``bench``, ``macros``, ``routing``, ``gatesim``,
-``mutants``, ``exceptions``, ``clocks``, ``constrained``, ``sdc``). The
-worst static drops were 0.434% (VDD) and 0.441% (VSS) at the partition
-and 1.17% and 1.03% at the top.
-
-``clock_and_outline.rst`` traces the short and the narrowed pin windows
-of a2004af that mend it. A scratch build of ae2f17a, whose partition is
-the same as 5d299dc's, then ran sign-off's ``slack``, ``electrical``,
-``lvs`` and ``routing`` on its top, all passing (setup +14.9 ps, hold +2.2
-ps), and the project's flat checks on the sign-off parasitics of both
-levels: flat timing missed by 2.0 ps at SS on two far-memory outputs
-(``signoff/pending``), and the flat clock report passed (588.5 ps at SS,
-422.5 ps at FF, skew 66.7 ps and 48.9 ps). The scan shift and four-state
-runs and both floorplan checks passed on it. Its ``drc``, ``gatesim``,
-``ir`` and whole sign-off run, and the hand-off, did not run.
-
-``runs/signoff.csv`` holds the partition's figures from this run, which
-its ``--record`` wrote, and the top's from release 1.4, since the top's
-run was stopped before it recorded.
-
-The integration notes take their figures from ``make handoff`` run in a
-scratch build of 5d4e503 (``clock_and_outline.rst``).
-
-A dry run of CI (``.ci/run``, ``make ci``) in a fresh clone of f162b41
-with an empty ``HOME`` passed in 27 min 44 s, every check passing; the
-later commits change documents and records only.
 
 Release 1.4
 -----------

@@ -44,19 +44,19 @@ dcc_top,bench_model_write_lines_per_kcycle_32,424.7
 dcc_top,bench_paired_write_lines_per_kcycle,146.8
 dcc_top,bench_prompt_write_lines_per_kcycle_32,500
 dcc_top,bench_write_lines_per_kcycle,413.2
-dcc_top,cell_area_um2,6159.74
-dcc_top,core_area_um2,277514
-dcc_top,die_area_um2,277514
+dcc_top,cell_area_um2,6361.75
+dcc_top,core_area_um2,282936
+dcc_top,die_area_um2,282936
 dcc_top,excepted_endpoints,8933
 dcc_top,exceptions,10
-dcc_top,hold_slack_ns,0.001811
+dcc_top,hold_slack_ns,0.00204
 dcc_top,max_delays_ns,8.772
 dcc_top,period_ns,0.943
-dcc_top,power_mw,508.571
-dcc_top,setup_slack_ns,0.012281
+dcc_top,power_mw,506.975
+dcc_top,setup_slack_ns,0.018928
 dcc_top,synth_cells,16570
-dcc_top,timed_endpoints,52290
-dcc_top,wire_length_um,386609
+dcc_top,timed_endpoints,52376
+dcc_top,wire_length_um,388503
 dcc_top_pair_off,bench_alternating_write_lines_per_kcycle,22.2
 dcc_top_pair_off,bench_hit_blocks_per_kcycle,481.9
 dcc_top_pair_off,bench_hit_latency_cycles,6

@@ -17,11 +17,11 @@ buffer is fed through a buffer of its own beside the tree, the partition
 is 1,060 rows tall for 54% utilization, and the block's clock trunk climbs
 the west channel in one stage. Insertion from the block clock pin is now
 591.7 ps at SS against 595 ps, and the partition is 54.0% full at its
-floorplan. The block is not signed off: in the last `make signoff`, of
-commit 5d299dc, the partition's whole sign-off run ended SIGNOFF PASS
-while the top's failed LVS on one short, which commit a2004af mends,
-before the run was stopped, and no whole run of this tree has finished.
-The figures below say which run made them. Figures that rest on the macros'
+floorplan. One `make signoff` from a clean clone of commit f162b41 builds
+both levels and ends SIGNOFF PASS at both (partition setup +25.4 ps at SS
+and hold +10.0 ps at FF, top +18.9 ps and +2.0 ps), and every one of the
+project's own checks passes, so the block is signed off at its targets;
+`signoff/pending` is empty. Figures that rest on the macros'
 typical-only views are estimates.
 
 **RTL freeze:** the RTL was frozen at commit 5dbdb73. These changes followed
@@ -34,13 +34,10 @@ and the repairs of release 1.4 (085b718, e3f475c).
 
 ## Targets
 
-The partition's figures come from the whole sign-off run of the clean
-clone of 5d299dc; the partition is the same at this tree. The top's come
-from a scratch build of 5d4e503, with sign-off's `slack` and `electrical`
-checks on it and the project's flat checks on both levels' sign-off
-parasitics, except the top's IR drop, which is 5d299dc's, and the
-simulations and floorplan checks, which are ae2f17a's
-(`runs/clock_and_outline.rst`).
+All figures come from the `make signoff` of the clean clone of f162b41:
+the whole sign-off run of each level, and the flat figures from
+`scripts/flat_timing.tcl` and `scripts/flat_clock.tcl` on both levels'
+netlists and parasitics from those runs (`runs/release.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,7 +50,7 @@ simulations and floorplan checks, which are ae2f17a's
 | SLVT cells | at most 28% | 12.18% flat (partition 11.88%, top 16.02%) | `scripts/cell_shares.py` |
 | Partition utilization | 54% | 54.0% as the floorplan is sized (the check allows 53 to 55%); 60.0% routed | `scripts/cell_shares.py` |
 | Top channels | at most 12 um, the gap aside | 11.952 um, gap 60.336 um | `make check-top-floorplan` |
-| Static IR drop | at most 3% per rail | partition 0.43% (VDD) and 0.44% (VSS), top 1.17% and 1.03% (5d299dc), 1.61% and 1.47% together; `scripts/ir_drop_sum.py` not run on these | sign-off, `ir` at each level |
+| Static IR drop | at most 3% per rail | VDD 1.60% and VSS 1.57% summed (partition 0.43% and 0.44%, top 1.17% and 1.13%) | sign-off, `ir` at each level; `scripts/ir_drop_sum.py` |
 | Hit throughput | at least 480 blocks / 1,000 cycles | 480.9 (partition), 481.9 (top, least channel) | sign-off bench, `+test=workload` |
 | Write throughput, switch off | at least 240 lines / 1,000 cycles | 422.5 (partition), 413.2 (top, least channel); to empty blocks with a controller that answers at once 500.0 at both levels | sign-off bench, `+test=workload`, `+test=write_rate` |
 | Write throughput, switch on | about 125 lines / 1,000 cycles with every channel writing pairs (`doc/interface.rst`) | paired 290 (partition), 146.8 (top, least channel); one pair in turn 25 and 21.4 | sign-off bench, `+test=workload` (`doc/testplan.rst`) |
@@ -82,9 +79,9 @@ on `fm_rsp_data` is +2.0 ps at FF, and flat hold on `fm_req_data[75]` is
 
 Both benches pass, coverage is 100% of lines and branches at both levels,
 and the mutants checks pass (partition 29 of 30 and 19 of 20, top 29 of 30
-and 19 of 20, in the run of 5d299dc; `runs/mutants.rst`). The width bench
-places 250.0 lines per 1,000 cycles at 16 bytes and 500.0 at 64. On the
-scratch build of ae2f17a the scan shift simulation flushes all nine chains
+and 19 of 20; `runs/mutants.rst`). The width bench places 250.0 lines per
+1,000 cycles at 16 bytes and 500.0 at 64. The scan shift simulation
+flushes all nine chains
 of both final netlists (21,449 bits at the partition, 181,661 at the top),
 the four-state simulation finds no control output unknown after reset at
 either level, and both floorplan checks pass.
@@ -101,25 +98,20 @@ differs from release 1.4 in the layout (`runs/clock_and_outline.rst`):
   floorplan, and the block grows with it.
 - The trunk's climb of the west channel stays one stage up to 160 um.
 - The top's ECO stage repairs setup in `shift` too, pads the far-memory
-  inputs in both modes and aims its far-memory outputs 20 ps inside their
-  budget; the floorplan takes the edge rails' via stacks away from the
+  inputs' hold in both modes, and aims its far-memory outputs 20 ps inside
+  their budget; both top repairs ease those outputs' hold by 40 ps, which
+  sign-off shows they do not need; the floorplan takes the edge rails' via stacks away from the
   block's pins, and the partition's abstract keeps a strip of blockage
   between its neighbouring M6 pin windows.
 
-One `make signoff` from a clean clone of 5d299dc ran the whole sign-off
-run of the partition (SIGNOFF PASS) and of the top, which passed every
-check that it reached but `lvs` (one short, `_08788_` to `_09081_`, at the
-east edge of `u_ch7`); the run was stopped there (`runs/release.rst`).
-The short came from the pin windows, which a2004af narrows. No whole
-`make signoff` of this tree has finished. A scratch build of ae2f17a
-passed the top's `lvs` and `routing` but missed flat setup by 2.0 ps on two
-far-memory outputs, whose hold buffers 5d4e503 removes; a scratch build of
-5d4e503 passed the checks in the table above, and the top's `drc`,
-`gatesim`, `ir`, `lvs` and `routing`, the scan and four-state simulations
-and the hand-off were not run on it.
+One `make signoff` from a clean clone of f162b41 built both levels and
+signed them off, and `make handoff` followed in the same clone
+(`runs/release.rst`); the later commits change records and documents
+only. Earlier release builds of this change stopped on a parasitics fault
+(8066470) and on one LVS short at a partition edge (5d299dc), both mended.
 
-Open: a whole `make signoff` of this tree, the far-memory margins above,
-and the mutant survivors
+Open: the narrow far-memory margins above, which rest on padding figures
+read from sign-off runs, and the mutant survivors
 listed in `runs/mutants.rst`, which change only timing and have no new
 test. The top's alternating switch-on figure is 21.4 lines per 1,000
 cycles (no bound applies), and the STATUS lag after a ring reset
