@@ -75,7 +75,8 @@ The clone stood where no copy of the locked limits lay beside it, so its
 sign-off runs reported ``lock`` as not applicable. A dry run of CI
 (``.ci/run``, ``make ci``) in a fresh clone of f162b41 with an empty
 ``HOME`` passed in 27 min 44 s, every check passing. The later commits
-change records and documents only.
+change records and documents only. ``signoff run --release`` was not run
+on this build, for lack of time; it ran on release 1.4's.
 
 Earlier release builds of this change stopped before the end:
 
