@@ -511,7 +511,7 @@ Skew within a partition                     60 ps       58.0 ps      43.1 ps
 Top's flops against the partitions' mean    20 ps       5.0 ps       15.2 ps
 ==========================================  ==========  ===========  ===========
 
-At SS the trunk is up to 14 ps and the partition's tree 23 ps over its
+At SS the trunk is up to 13 ps and the partition's tree 23 ps over its
 budget, and insertion, set by the latest partition sink, is 3.3 ps inside
 its target. The top's flops (549.1 to 589.6 ps at SS) stand 5.0 ps before
 the partitions' mean at SS and 15.2 ps before it at FF, since their delay chains of BUFx2 cells lose more delay from SS to FF

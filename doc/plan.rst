@@ -355,8 +355,8 @@ chain slots' height above and below their middle. After the trees are
 built, each flop tap and each clock gate of the top gets a chain of delay
 buffers that brings its flops to the partitions' latency. The flow aims
 them at 260 ps after the partition pin at SS, about the partition's own
-extracted mean (250.9 ps), which puts them 5.2 ps before the flat run's
-mean.
+extracted mean (250.9 ps), which puts them 5.0 ps before the flat run's
+mean at SS.
 
 The trunk's east-west runs lie on a lane without rails, six rows high,
 along the middle of the north strip. Elsewhere in the strip every rail
@@ -371,11 +371,11 @@ any macro whose clock came more than about 40 ps before the flops' mean
 once routed, with a buffer before its clock buffer.
 
 In the flat run of release 1.5's build at SS the trunk reaches the
-partition pins in 310.3 to 318.8 ps and the partition's tree its latest
-flop in 268.5 ps, so the partitions' latest sink comes at 587.0 ps and
-the top's latest flop at 588.6 ps, inside the target of 595 ps, and the
-partition's sinks spread over 58.0 ps. The trunk and the tree are each
-over their own budget, by up to 9 and 24 ps. ``runs/clock_levels.rst``
+partition pins in 318.1 to 323.3 ps and the partition's tree takes
+268.3 ps from its pin to its latest flop. Insertion is therefore 591.7 ps,
+set by the latest partition flop, inside the target of 595 ps, and the
+partition's sinks spread over 58.0 ps. The trunk is up to 13 ps over its
+budget and the tree 23 ps over its own. ``runs/clock_levels.rst``
 gives the levels of an earlier layout, ``runs/trunk_lane.rst`` the lane,
 and ``runs/clock_and_outline.rst`` the SRAM clock feeds and the climb.
 

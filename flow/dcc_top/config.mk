@@ -82,8 +82,8 @@ export DCC_SDC = $(PROJECT_DIR)/constraints/dcc_top.sdc
 # delayed to match: about the mean clock arrival at its flops from its
 # clock pin at SS (250.9 ps on the routed partition with its extracted
 # parasitics). The flat run judges the top's flops against the partitions'
-# mean, and with this aim they fall 5.2 ps before it at SS and 15.0 ps at
-# FF; an aim 43 ps lower, which suited the view-based top timing, left them
+# mean, and with this aim they fall slightly before it, further at FF; an
+# aim 43 ps lower, which suited the view-based top timing, left them
 # 42 ps early in the flat run and failed hold at the far-memory outputs.
 export CHANNEL_CLOCK_LATENCY = 260
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
