@@ -75,8 +75,23 @@ The clone stood where no copy of the locked limits lay beside it, so its
 sign-off runs reported ``lock`` as not applicable. A dry run of CI
 (``.ci/run``, ``make ci``) in a fresh clone of f162b41 with an empty
 ``HOME`` passed in 27 min 44 s, every check passing. The later commits
-change records and documents only. ``signoff run --release`` was not run
-on this build, for lack of time; it ran on release 1.4's.
+change records and documents only.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` ran at each level in the
+working checkout at commit 87030f2 on the clone's build, each with 6 jobs
+and its own ``--out``, side by side: the partition from 19:52 to 20:53 and
+the top from 19:52 to 21:31. Commit 87030f2 differs from f162b41 in
+records, documents and one comment of the top's flow settings::
+
+    SIGNOFF PASS dcc_channel: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcc_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both passed ``lock`` and ``record``, which compares a run's figures with
+``runs/signoff.csv``. The mutants check left the same four survivors as the
+whole runs (``mutants.rst``).
 
 Earlier release builds of this change stopped before the end:
 

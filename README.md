@@ -116,8 +116,8 @@ listed in `runs/mutants.rst`, which change only timing and have no new
 test. The top's alternating switch-on figure is 21.4 lines per 1,000
 cycles (no bound applies), and the STATUS lag after a ring reset
 (`doc/design_review.rst`, F2) is bounded in the specification and not
-checked by a bench run. `signoff run --release` has not run on release
-1.5's build.
+checked by a bench run. `signoff run --release` passed at both levels on
+release 1.5's build (`runs/release.rst`).
 
 ## Earlier releases
 
