@@ -405,8 +405,18 @@ With no contention, a read hit in HBM returns its first R beat at most 8
 cycles after beat 0 of its block is transferred on ``hbm_rx`` (the hit
 latency), counted from that edge to the edge at which the first R beat is
 transferred with ``axi_rready`` held at 1. Hits run at the link's full rate,
-one block every two cycles. With ``pair_off`` 0 and single-line writes to
-distinct empty blocks, writes are placed at the compressor's rate: one line every
+one block every two cycles, and the rate holds block by block: while the
+controller returns the blocks of hits back to back within the round-trip
+bound and ``axi_rready`` is held at 1, ``hbm_rx_ready`` stays 1, and a hit's
+first R beat follows the previous hit's by no more cycles than beat 0 of its
+block followed the previous block's. That also holds while a placement
+starts among the hits. With no other request in progress and
+``hbm_tx_ready`` at 1, a read that reads its block transfers the block read
+command on ``hbm_tx`` at most 5 cycles after its AR transfer (the lookup
+latency).
+
+With ``pair_off`` 0 and single-line writes to distinct empty blocks,
+writes are placed at the compressor's rate: one line every
 ``64 / COMPRESS_BYTES`` cycles, and one every two cycles at 64, where the
 link sets the rate. That rate holds with a controller that is always ready
 and returns beat 0 in the cycle after each read command, and with the
@@ -481,7 +491,13 @@ became ready, and is placed by read-modify-write: the block index is locked,
 the block is read, the line is compressed and merged, the new block is
 written, the block is unlocked, and the entry is freed. Only one
 read-modify-write per block index is in progress at a time; a later one to a
-locked index waits at the head of the queue.
+locked index waits at the head of the queue. Up to 24 read-modify-writes are
+in progress at once. When a block write ends one of 24, the entry at the
+head of the queue starts, unless its index is locked or fewer than two
+victim entries are free, and it does not wait for the blocks of the other
+23. With no read in progress and ``hbm_tx_ready`` at 1, its block read
+command is then transferred at most 8 cycles after beat 1 of that block
+write.
 
 Merging a line into its block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -615,7 +631,7 @@ write during a transfer is followed by another transfer. Status bits 1 to 4
 come from the core by the same kind of handshake. They follow the core at
 most 12 ring cycles late, so they may show the old state for a read or two
 after bit 0 reads 0. After a ring reset they may show the core's state
-from before the reset for up to 16 ring cycles after the reset ends. While
+from before the reset, or 0, for up to 16 ring cycles after the reset ends. While
 ``core_rst_n`` is asserted they read 0 from at most 12 ring cycles after its
 assertion.
 
