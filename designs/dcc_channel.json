@@ -66,17 +66,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency+sweep",
+      "+test=latency+lookup_latency+sweep",
       "+test=miss",
       "+test=ordering",
       "+test=errors+ring",
       "+test=core_reset+ring_reset",
       "+test=handshake +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=7",
-      "+test=collisions",
+      "+test=collisions+lock_release",
       "+test=sweep_in_traffic",
       "+test=write_rate",
-      "+test=status_in_reset"
+      "+test=status_in_reset+status_after_ring_reset"
     ]
   },
   "spec": "doc/interface.rst",

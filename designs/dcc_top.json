@@ -70,7 +70,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency+sweep",
+      "+test=latency+sweep+hit_stream",
       "+test=miss",
       "+test=ring+ring_reset",
       "+test=core_reset +verilator+rand+reset+2",
@@ -80,7 +80,7 @@
       "+test=reset_sweep",
       "+test=sweep_in_traffic",
       "+test=write_rate",
-      "+test=status_in_reset"
+      "+test=status_in_reset+ring_reset_status"
     ]
   },
   "spec": "doc/interface.rst",

@@ -394,11 +394,11 @@ tried.
      - Minor
      - None in the RTL. The specification bounds the lag after a ring
        reset from the reset's end: bits 1 to 4 may show the state from
-       before it for up to 16 ring cycles after it ends, two turns of
+       before it, or 0, for up to 16 ring cycles after it ends, two turns of
        the status handshake (the probe read the new state 12 ring cycles
        after the release).
-     - ``doc/interface.rst``, Registers of a partition; no bench run
-       checks it.
+     - ``+test=status_after_ring_reset`` at the partition and
+       ``+test=ring_reset_status`` at the top.
    * - F3
      - The test ``sweep_in_traffic`` read STATUS as soon as the sweep's
        last block was on the link, while the bits may follow the core 12

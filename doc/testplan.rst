@@ -23,17 +23,18 @@ does, use ``signoff run signoff/dcc_top.toml --only bench --out
 build/signoff/NAME``. A run prints its progress, its figures as ``FIGURE
 name value``, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
-Sign-off makes at most twelve runs of a bench, so some runs chain two
+Sign-off makes at most twelve runs of a bench, so some runs chain two or three
 tests, such as ``+test=core_reset+ring_reset``. Each test of such a run
 starts from both resets and ends with its own checks, and this plan names
 tests, not runs. At the partition the runs are ``workload``,
-``latency+sweep``, ``miss``, ``ordering``, ``errors+ring``,
-``core_reset+ring_reset``, ``handshake``, ``random``, ``collisions``,
-``sweep_in_traffic``, ``write_rate`` and ``status_in_reset``. At the top
-they are ``workload``, ``latency+sweep``, ``miss``, ``ring+ring_reset``,
-``core_reset``, ``random``, ``collisions``, ``errors+interleave``,
-``reset_sweep``, ``sweep_in_traffic``, ``write_rate`` and
-``status_in_reset``.
+``latency+lookup_latency+sweep``, ``miss``, ``ordering``, ``errors+ring``,
+``core_reset+ring_reset``, ``handshake``, ``random``,
+``collisions+lock_release``, ``sweep_in_traffic``, ``write_rate`` and
+``status_in_reset+status_after_ring_reset``. At the top
+they are ``workload``, ``latency+sweep+hit_stream``, ``miss``,
+``ring+ring_reset``, ``core_reset``, ``random``, ``collisions``,
+``errors+interleave``, ``reset_sweep``, ``sweep_in_traffic``,
+``write_rate`` and ``status_in_reset+ring_reset_status``.
 
 Sign-off's bench runs the partition at its built width of 32 bytes. The
 bench ``tb/dcc_channel_width_tb.sv`` (file list
@@ -85,6 +86,8 @@ Run                    Resets
                        core keeps its copy. Both resets in test mode.
 ``reset_sweep``        Each reset alone and both together, placed at every point of
                        the settings transfer and the status transfer (below).
+``ring_reset_status``  The ring reset alone as the sweeps of all eight partitions
+                       end, in three trials with a core reset between them (below).
 =====================  ==============================================================
 
 The sweep writes CTRL on all eight partitions in one burst of packets, so
@@ -109,6 +112,19 @@ with the core's old or new copy. Every open port must serve its read as a
 miss whose far-memory address carries the partition's channel select, so a
 copy taken from registers at their reset values is caught.
 
+The ``ring_reset_status`` test sweeps blocks 0 to 127 on every partition,
+started by one burst of CTRL writes, so the sweeps end about 4 ring cycles
+apart in hop order. The ring reset is asserted 3, 7 or 11 blocks before the
+end of channel 3's sweep, so in each trial some sweeps end before the reset,
+at least one inside it and the rest after it. The core keeps its copy
+through the reset, so every sweep ends and every port opens. STATUS of the
+three partitions whose sweeps ended nearest the reset is read in one burst
+of packets queued at the release. These reads may show the sweep busy
+(0x06), done with the port open (0x1A) or 0. STATUS of every partition is then
+read once more, nearest the reset first, each read queued no earlier than
+16 ring cycles after the release and 12 ring cycles after the sweep's last
+block left on ``hbm<k>_tx``. Those reads must show 0x1A.
+
 Hit latency
 -----------
 
@@ -119,6 +135,19 @@ of the block is on the HBM pins (``hbm<k>_rx_valid`` 1) to the edge at which
 the first R beat is transferred. A hit that takes more than 8 cycles fails
 the run, and the run prints the maximum over all channels as ``FIGURE
 hit_latency_cycles``.
+
+The ``hit_stream`` test sends a write and then a dozen hits on every
+channel, with the controller returning every block 48 cycles after its read
+command. The placement's block and the hits' blocks then arrive back to
+back on ``hbm<k>_rx``. A write to the other line of the pair waits for the
+pair's lock and starts among the hits. The run fails if the partition
+refuses a beat of the stream (``hbm<k>_rx_valid`` 1 and ``hbm<k>_rx_ready``
+0), or if a hit's first R beat comes more than 2 cycles after the previous
+hit's while their blocks came 2 cycles apart. Four trials send the waiting
+write 0 to 3 cycles after the hits' read commands, which moves its start
+across both phases of the hits' lookups. A hit whose lookup is held back by
+one cycle as the write starts fails both checks, although its latency stays
+within 8 cycles.
 
 Requirements and the runs that cover them
 -----------------------------------------
@@ -131,6 +160,12 @@ build of f162b41, one ``make signoff`` from a clean clone
 ``build/signoff/dcc_top``), and from the project's own checks in the same
 run. Both whole runs pass every check that applies (SIGNOFF PASS). Every
 miss that a run has found stands in ``signoff/pending`` with its figure.
+The bench runs ``lookup_latency``, ``lock_release``,
+``status_after_ring_reset``, ``hit_stream`` and ``ring_reset_status`` came
+later. Their results, and those of the bench, gatesim, coverage and mutants
+rows, come from ``signoff run signoff/NAME.toml --only
+design,bench,gatesim,coverage,mutants`` at each level with the current
+benches, on the same build's netlists.
 
 .. list-table::
    :header-rows: 1
@@ -155,11 +190,37 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
      - ``latency`` (every encoding in both slots)
      - ``latency`` (maximum over the channels)
      - Pass at both levels: 6 cycles.
+   * - Hits at the link's full rate, every beat of ``hbm_rx`` taken when
+       offered back to back, with a placement starting among the hits
+     - not run
+     - ``hit_stream``
+     - Pass at the top: no beat refused and no gap on R wider than 2
+       cycles, in all four trials on all eight channels.
+   * - Lookup latency, a lone read's block read command at most 5 cycles
+       after its AR transfer
+     - ``lookup_latency``
+     - not run
+     - Pass at the partition: 5 cycles in all 16 reads.
+   * - A placement starts at most 8 cycles after the block write that ends
+       one of 24 read-modify-writes, while the other 23 wait
+     - ``lock_release``
+     - not run
+     - Pass at the partition: 4 cycles at most, 32 block writes.
    * - Each reset alone in mid-traffic, with an access in the first cycle
        after it
      - ``core_reset``, ``ring_reset``, ``ring``, ``status_in_reset``
      - ``core_reset``, ``ring_reset``, ``status_in_reset``
      - Pass at both levels.
+   * - STATUS bits 1 to 4 after a ring reset that meets a change of the
+       core's state: either state within 16 ring cycles of the release, the
+       present state after that
+     - ``status_after_ring_reset``
+     - ``ring_reset_status``
+     - Pass at both levels: 144 reads after the bound at the partition and
+       24 at the top show 0x1A. Only the partition's test, with a ring
+       reset of 24 ring cycles, holds the 16-cycle bound itself; at the
+       top the reset has its minimum length and the 12-cycle lag sets every
+       read's due time.
    * - Each reset at its minimum length, alone and together, from a random
        start state
      - ``handshake`` (random start), ``core_reset``, ``ring_reset``
@@ -183,8 +244,8 @@ miss that a run has found stands in ``signoff/pending`` with its figure.
        20)
      - sign-off ``coverage``, ``mutants``
      - sign-off ``coverage``, ``mutants``
-     - Pass at both levels: 100% of lines and branches, mutants 29 of 30
-       and 19 of 20 at the partition, 29 of 30 and 19 of 20 at the top
+     - Pass at both levels: 100% of lines and branches, mutants 30 of 30
+       and 20 of 20 at the partition, 29 of 30 and 20 of 20 at the top
        (``runs/mutants.rst``).
    * - Scan shift through every chain
      - ``make scan-shift-channel``
@@ -411,18 +472,74 @@ write, so a lookup's read would hide a placement that skipped its own. The
 rule that no block read command is pending when the sweep starts is not
 checked at the pins, where a placement's read and a lookup's look alike.
 
+Placement start, lookup latency and STATUS after a ring reset
+-------------------------------------------------------------
+
+Three partition tests hold the channel to bounds of the specification: a
+placement starts at most 8 cycles after the block write that ends one of 24
+read-modify-writes in progress, a lone read sends its block read command at
+most 5 cycles after its AR transfer (the lookup latency), and after a ring
+reset STATUS shows the present state from 16 ring cycles after the reset
+ends, on top of the 12 that bits 1 to 4 may lag the core. The results are
+those of a sign-off bench run of the current benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Test and what it drives
+     - Checks
+     - Result
+     - Mutant it answers
+   * - ``lock_release`` (run ``collisions+lock_release``): 56 single-line
+       writes to empty blocks with the blocks held, then the blocks let
+       out one at a time, oldest first, 32 times
+     - 24 placements start while the blocks are held. After each block
+       write the next placement's block read command is transferred on
+       ``hbm_tx`` within 8 cycles, while the other 23 blocks are still
+       held. HBM at rest
+     - Pass, 4 cycles at most
+     - ``dcc_first_one.sv`` line 27: no placement starts after the 11th
+       block write
+   * - ``lookup_latency`` (run ``latency+lookup_latency+sweep``): 16 lone
+       reads of preloaded blocks, each after a write has been placed and
+       the links have rested for 200 cycles, offered at four phases, the
+       controller always ready
+     - Each read's block read command is transferred at most 5 cycles
+       after its AR transfer
+     - Pass, 5 cycles in every read
+     - ``dcc_hazard.sv`` line 173: 6 cycles in 6 of the 16 reads
+   * - ``status_after_ring_reset`` (run
+       ``status_in_reset+status_after_ring_reset``): 72 sweeps of blocks 0
+       to 127, each after a core reset, with a ring reset asserted in
+       steps of 4 core cycles from 15 ring cycles before the sweep's end to
+       11 after it, each step once with a reset of 4 ring cycles and once
+       with one of 24, and STATUS read about every 6 ring cycles from the
+       release on
+     - A read queued 16 or more ring cycles after the release and 12 or
+       more after the sweep's last block write reads 1A in bits 1 to 4.
+       Earlier reads may show 06 (loaded and busy), 1A or 00, the reset
+       value
+     - Pass: 144 reads checked. Earlier, 50 reads showed 06, up to 6 ring
+       cycles after the release and 31 after the sweep's end, and the
+       first read after each release read 00. With the bound set to 6
+       ring cycles the test fails on 24 reads of 06
+     - None (review case F2)
+
 Results
 -------
 
-The top bench's twelve runs pass in the release build's whole sign-off run, in
-about 21 seconds together, and reach every line and branch of the RTL. The
-mutants check catches 29 of 30 mutants over all modules and 19 of 20 in
-control logic, against bars of 26 and 14. The partition bench's twelve runs
-pass as well, in about 8 seconds together, and reach every line and branch;
-its mutants check catches 29 of 30 and 19 of 20. The survivors change only
-the cycle in which something happens, or a field bit that nothing reads,
-and ``runs/mutants.rst`` explains each. The white-box run, its wrong twin
-and the width bench ran in a dry run of CI on the same commit's benches.
+The top bench's twelve runs pass in the sign-off bench run of the current
+benches, in 32.6 seconds together beside other runs (23.4 in the release
+build's run, before the tests ``hit_stream`` and ``ring_reset_status``),
+and reach every line and branch of the RTL. The mutants check catches 29 of
+30 mutants over all modules and 20 of 20 in control logic, against bars of
+26 and 14. The one survivor inverts a field bit that nothing reads, and
+``runs/mutants.rst`` explains it. The partition bench's twelve runs pass as
+well, in 10.7 seconds together, and reach every line and branch; its
+mutants check catches 30 of 30 and 20 of 20. The white-box run, its wrong
+twin and the width bench ran in a dry run of CI on the release commit's
+benches.
 
 Checks that the top bench makes were each seen to fail once on a bad input,
 in a run that was not kept.
@@ -455,4 +572,19 @@ Hit latency                             R ready at 30%: ``latency`` fails with
 Stale fills                             The stale flag of staging entry 59
                                         inverted each cycle: ``miss`` fails on
                                         old lines left in their blocks.
+Hits at the link's rate                 Sign-off's mutant 104 (the staging head
+                                        marked stale after its last line is
+                                        taken): ``hit_stream`` fails on a refused
+                                        ``hbm2_rx`` beat and a 3-cycle gap on R.
+STATUS after a ring reset               Sweep done dropped from the ring side's
+                                        copy of the status: ``ring_reset_status``
+                                        fails on 0x12 in the burst and in 16
+                                        reads after the bound.
 ======================================  ==========================================
+
+The ``ring_reset_status`` check was not seen to fail on a late STATUS. With
+both of its bounds set to 0 in a copy of the bench it still passed, because
+each read reaches its partition some ring cycles after it is queued and the
+ring reset has its minimum length. The 16-ring-cycle bound is held only by
+the partition's ``status_after_ring_reset``, which fails with its bound set
+to 6.
