@@ -4,6 +4,59 @@ Mutants
 Sign-off's mutants check draws 30 mutants over all modules and 20 more in
 control logic, and runs every bench run on each.
 
+Release 1.5
+-----------
+
+The whole sign-off runs of release 1.5's build (clone of f162b41,
+``release.rst``) and the release bars on it left the four survivors of
+release 1.4 below: 29 of 30 and 19 of 20 at each level. Each then got a
+test, or was shown unreadable, and ``signoff run signoff/NAME.toml --only
+design,bench,gatesim,coverage,mutants`` ran at each level with the new
+benches on the same build (``--out`` under ``/var/cache``, 4 jobs each,
+side by side):
+
+==========  ==================  ===============  ===========  ======
+Level       All modules         Control logic    Bars         Result
+==========  ==================  ===============  ===========  ======
+Partition   30 of 30            20 of 20         26 and 14    Pass
+Top         29 of 30            20 of 20         26 and 14    Pass
+==========  ==================  ===============  ===========  ======
+
+Both runs also passed bench, gatesim (24 of 24 items) and coverage (100%
+of lines and branches). Each new test rests on a bound that the
+specification now states at the ports (``doc/interface.rst``, Writes and
+Throughput and latency), and each was run on the stored mutant before the
+whole check:
+
+=====================  ================================  ==========================================
+Survivor               Test                              Outcome with the mutant
+=====================  ================================  ==========================================
+Partition,             ``lock_release`` (run             No placement starts after the 11th block
+``dcc_first_one.sv``   ``collisions+lock_release``):     write, since the only free lock lies in the
+line 27                24 placements hold every lock,    group that the mutant hides. The real RTL
+                       the blocks let out one at a time  starts each one within 4 cycles.
+Partition,             ``lookup_latency`` (run           The block read command comes 6 cycles
+``dcc_hazard.sv``      ``latency+lookup_latency+sweep``  after the AR transfer in 6 of 16 reads,
+line 173               ): 16 lone reads after a placed   against 5 in every read on the real RTL.
+                       write, at four phases
+Top,                   ``hit_stream`` (run               Channel 2 refuses a beat of ``hbm_rx``
+``dcc_staging.sv``     ``latency+sweep+hit_stream``):    and answers a hit 3 cycles after the one
+line 346 (``u_ch2``)   hits back to back on the link     before, in two of four trials.
+                       with a placement starting among
+                       them
+=====================  ================================  ==========================================
+
+The top's survivor, ``dcc_hazard.sv`` line 389 in ``u_ch1``, inverts bit 7
+of the auxiliary field that a placement writes into the read tracker as
+``{2'd0, decide_place_dirty, lock_free}`` (line 392). The tracker stores it
+and returns it as ``head_aux`` (``dcc_read_track.sv`` lines 133 and 206).
+A placement's entry uses only bits 5 to 0 (``merge_dirty`` and
+``merge_lock``, ``dcc_hazard.sv`` lines 432 and 433); the other readers of
+``head_aux`` act on error entries only, and its copy ``p1_aux`` is stored
+only on a miss push, which a placement never makes. No output depends on
+the bit, so no test can catch it; sign-off's proof of the mutant ended
+without an answer at the top's size (its log is empty).
+
 Release 1.4
 -----------
 

@@ -93,6 +93,12 @@ Both passed ``lock`` and ``record``, which compares a run's figures with
 ``runs/signoff.csv``. The mutants check left the same four survivors as the
 whole runs (``mutants.rst``).
 
+The benches then gained five tests, and sign-off's design, bench, gatesim,
+coverage and mutants checks passed with them on this build
+(``mutants.rst``). Their runs print two figures that ``runs/signoff.csv``
+does not hold, ``bench_lookup_latency_cycles`` (5) and
+``bench_placement_start_cycles`` (4), since no recorded run has had them.
+
 Earlier release builds of this change stopped before the end:
 
 ==========  ==============================================================
