@@ -154,18 +154,12 @@ Requirements and the runs that cover them
 
 Bench runs are named by their ``+test=`` argument, sign-off checks as in
 ``signoff help checks``, and ``make`` targets as in the ``Makefile``. The
-results come from the whole sign-off run of each level in the release
-build of f162b41, one ``make signoff`` from a clean clone
-(``runs/release.rst``; ``build/signoff/dcc_channel`` and
-``build/signoff/dcc_top``), and from the project's own checks in the same
-run. Both whole runs pass every check that applies (SIGNOFF PASS). Every
-miss that a run has found stands in ``signoff/pending`` with its figure.
-The bench runs ``lookup_latency``, ``lock_release``,
-``status_after_ring_reset``, ``hit_stream`` and ``ring_reset_status`` came
-later. Their results, and those of the bench, gatesim, coverage and mutants
-rows, come from ``signoff run signoff/NAME.toml --only
-design,bench,gatesim,coverage,mutants`` at each level with the current
-benches, on the same build's netlists.
+results come from the whole sign-off run of each level in the build of
+3b747b5, one ``make signoff`` from a clean clone (``runs/release.rst``;
+``build/signoff/dcc_channel`` and ``build/signoff/dcc_top``), and from the
+project's own checks in the same run. Both whole runs pass every check
+that applies (SIGNOFF PASS). Every miss that a run has found stands in
+``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +186,7 @@ benches, on the same build's netlists.
      - Pass at both levels: 6 cycles.
    * - Hits at the link's full rate, every beat of ``hbm_rx`` taken when
        offered back to back, with a placement starting among the hits
-     - not run
+     - not run (a top test)
      - ``hit_stream``
      - Pass at the top: no beat refused and no gap on R wider than 2
        cycles, in all four trials on all eight channels.
@@ -480,8 +474,7 @@ placement starts at most 8 cycles after the block write that ends one of 24
 read-modify-writes in progress, a lone read sends its block read command at
 most 5 cycles after its AR transfer (the lookup latency), and after a ring
 reset STATUS shows the present state from 16 ring cycles after the reset
-ends, on top of the 12 that bits 1 to 4 may lag the core. The results are
-those of a sign-off bench run of the current benches.
+ends, on top of the 12 that bits 1 to 4 may lag the core.
 
 .. list-table::
    :header-rows: 1
@@ -529,17 +522,16 @@ those of a sign-off bench run of the current benches.
 Results
 -------
 
-The top bench's twelve runs pass in the sign-off bench run of the current
-benches, in 32.6 seconds together beside other runs (23.4 in the release
-build's run, before the tests ``hit_stream`` and ``ring_reset_status``),
-and reach every line and branch of the RTL. The mutants check catches 29 of
+The top bench's twelve runs pass in the whole sign-off run, in 24.9
+seconds together (23.4 in the f162b41 build's run, before the tests
+``hit_stream`` and ``ring_reset_status``), and reach every line and branch
+of the RTL. The mutants check catches 29 of
 30 mutants over all modules and 20 of 20 in control logic, against bars of
 26 and 14. The one survivor inverts a field bit that nothing reads, and
 ``runs/mutants.rst`` explains it. The partition bench's twelve runs pass as
-well, in 10.7 seconds together, and reach every line and branch; its
+well, in 9.4 seconds together, and reach every line and branch; its
 mutants check catches 30 of 30 and 20 of 20. The white-box run, its wrong
-twin and the width bench ran in a dry run of CI on the release commit's
-benches.
+twin and the width bench ran in a dry run of CI on the same commit.
 
 Checks that the top bench makes were each seen to fail once on a bad input,
 in a run that was not kept.

@@ -23,7 +23,8 @@ Top         29 of 30            20 of 20         26 and 14    Pass
 ==========  ==================  ===============  ===========  ======
 
 Both runs also passed bench, gatesim (24 of 24 items) and coverage (100%
-of lines and branches). Each new test rests on a bound that the
+of lines and branches). The whole sign-off runs of the later build of
+3b747b5 (``release.rst``) gave the same counts and the same survivor. Each new test rests on a bound that the
 specification now states at the ports (``doc/interface.rst``, Writes and
 Throughput and latency), and each was run on the stored mutant before the
 whole check:

@@ -95,9 +95,33 @@ whole runs (``mutants.rst``).
 
 The benches then gained five tests, and sign-off's design, bench, gatesim,
 coverage and mutants checks passed with them on this build
-(``mutants.rst``). Their runs print two figures that ``runs/signoff.csv``
-does not hold, ``bench_lookup_latency_cycles`` (5) and
-``bench_placement_start_cycles`` (4), since no recorded run has had them.
+(``mutants.rst``).
+
+Rebuild with the new tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff`` and then one ``make handoff`` ran again in a clean
+clone of commit 3b747b5, which holds the new tests and the bounds that they
+check, with ``build/`` a link to an empty folder, from 22:13 to 00:22 (128
+min 43 s) and 00:22 to 00:26. A dry run of CI ran beside it in another
+clone. The partition's whole sign-off run ended at 23:00, the top's at
+00:18::
+
+    SIGNOFF PASS dcc_channel: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dcc_top: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Every own check passed, and ``make handoff`` built 37 files, its check
+passing. The final DEFs of both levels equal those of the f162b41 build,
+and every figure of ``runs/signoff.csv`` came out the same. The run's
+``--record`` added the new tests' two figures, ``bench_lookup_latency_cycles``
+(5) and ``bench_placement_start_cycles`` (4). The mutants checks caught 30
+of 30 and 20 of 20 at the partition and 29 of 30 and 20 of 20 at the top.
+The release bars above ran on the f162b41 build, before the new tests, and
+were not run again.
+
+A dry run of CI (``.ci/run``, ``make ci``) in a fresh clone of 3b747b5 with
+an empty ``HOME`` passed in 27 min 9 s (22:13 to 22:40), every check
+passing.
 
 Earlier release builds of this change stopped before the end:
 

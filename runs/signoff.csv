@@ -2,8 +2,10 @@ name,figure,value
 dcc_channel,bench_alternating_write_lines_per_kcycle,25
 dcc_channel,bench_hit_blocks_per_kcycle,480.9
 dcc_channel,bench_hit_latency_cycles,6
+dcc_channel,bench_lookup_latency_cycles,5
 dcc_channel,bench_model_write_lines_per_kcycle_32,429.3
 dcc_channel,bench_paired_write_lines_per_kcycle,290
+dcc_channel,bench_placement_start_cycles,4
 dcc_channel,bench_prompt_write_lines_per_kcycle_32,500
 dcc_channel,bench_write_lines_per_kcycle,422.5
 dcc_channel,cell_area_um2,11917.2

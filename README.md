@@ -79,11 +79,7 @@ on `fm_rsp_data` is +2.0 ps at FF, and flat hold on `fm_req_data[75]` is
 
 Both benches pass, coverage is 100% of lines and branches at both levels,
 and the mutants checks pass (partition 30 of 30 and 20 of 20, top 29 of 30
-and 20 of 20; `runs/mutants.rst`). These bench figures come from sign-off's
-bench, gatesim, coverage and mutants checks on the release build's
-netlists with the current benches, which gained five tests after that
-build; the release build's own runs read 29 of 30 and 19 of 20 at each
-level. The width bench places 250.0 lines per
+and 20 of 20; `runs/mutants.rst`). The width bench places 250.0 lines per
 1,000 cycles at 16 bytes and 500.0 at 64. The scan shift simulation
 flushes all nine chains
 of both final netlists (21,449 bits at the partition, 181,661 at the top),
@@ -110,16 +106,18 @@ differs from release 1.4 in the layout (`runs/clock_and_outline.rst`):
   between its neighbouring M6 pin windows.
 
 One `make signoff` from a clean clone of f162b41 built both levels and
-signed them off, and `make handoff` followed in the same clone
-(`runs/release.rst`); the later commits change records and documents
-only. Earlier release builds of this change stopped on a parasitics fault
+signed them off, and `make handoff` followed in the same clone. The
+benches then gained five tests, and one more `make signoff` and `make
+handoff` from a clean clone of 3b747b5 signed off both levels again with
+the same final layouts (`runs/release.rst`); the later commits change
+records and documents only. Earlier release builds of this change stopped on a parasitics fault
 (8066470) and on one LVS short at a partition edge (5d299dc), both mended.
 
 Open: the narrow far-memory margins above, which rest on padding figures
 read from sign-off runs. The top's alternating switch-on figure is 21.4
 lines per 1,000 cycles (no bound applies). `signoff run --release` passed
-at both levels on release 1.5's build (`runs/release.rst`), before the new
-tests; no whole `make signoff` has run with them. The top's one mutant
+at both levels on the f162b41 build, before the new tests, and was not
+run on the 3b747b5 build (`runs/release.rst`). The top's one mutant
 survivor writes a field bit that nothing reads, and the top's test of
 STATUS after a ring reset cannot show a miss of its 16-ring-cycle bound,
 which only the partition's test holds (`doc/testplan.rst`).
