@@ -118,7 +118,7 @@ dcc_top      (trial)      GDS        -172.3      -172.3      -0.2    not judged 
 dcc_top      (trial)      GDS        +18.4       0           +1.4    not judged   2      not kept    ``clock_and_outline``
 dcc_top      e175b34      GDS        +18.4       0           +1.4    not judged   2      not kept    ``clock_and_outline``
 dcc_top      (trial)      GDS        not kept    not kept    -9.5    not judged   0      not kept    ``clock_and_outline``
-                                                             (shift)
+                                                             shift
 dcc_top      (trial)      GDS        +8.1        0           +0.7    not judged   0      not kept    ``clock_and_outline``
 dcc_top      (trial)      GDS        not kept    not kept    -1.3    not judged   0      not kept    ``clock_and_outline``
 dcc_top      (trial)      GDS        +14.9       0           +2.2    not judged   0      not kept    ``clock_and_outline``
@@ -127,6 +127,9 @@ dcc_top      (trial)      GDS        +18.9       0           +2.0    not judged 
 dcc_channel  f162b41      GDS        +25.4       0           +10.0   42 tracks    0      11,917      ``release``
                                                                      adjusted
 dcc_top      f162b41      GDS        +18.9       0           +2.0    not judged   0      6,362       ``release``
+dcc_channel  3b747b5      GDS        +25.4       0           +10.0   42 tracks    0      11,917      ``release``
+                                                                     adjusted
+dcc_top      3b747b5      GDS        +18.9       0           +2.0    not judged   0      6,362       ``release``
 ===========  ===========  =========  ==========  ==========  ======  ===========  =====  ==========  =======================
 
 The run at f57b85b follows three RTL and constraint changes after c9d2b67
